@@ -33,20 +33,23 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # ----------------------------------------------------------------------
 
 # The exchange runs from the partner's xo register through the top's
-# mux to the xi register in one cycle, and the top needs about 60% of
-# the period for its wire and mux. Every other port is registered at
-# the pin and leaves 30% of the period to the top.
-set exchange_outside [expr {0.60 * $clk_period}]
+# mux to the xi register in one cycle. The top's wire and mux take about
+# 60% of the period and the partner's end 20%, so each end sees 80%
+# outside. In functional mode the partner's xo holds for exchange_hold
+# after the mean clock arrival, and the xi registers rely on that.
+# Every other port is registered at the pin and leaves 30% of the
+# period to the top.
+set exchange_outside [expr {0.80 * $clk_period}]
 set port_outside     [expr {0.30 * $clk_period}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # exchange
-set_input_delay  {*}$outside -max $exchange_outside [get_ports {xi_valid xi_data[*]}]
-set_input_delay  {*}$outside -min 0                 [get_ports {xi_valid xi_data[*]}]
-set_output_delay {*}$outside -max $exchange_outside [get_ports {xo_valid xo_data[*]}]
-set_output_delay {*}$outside -min 0                 [get_ports {xo_valid xo_data[*]}]
+set_input_delay  {*}$outside -max $exchange_outside          [get_ports {xi_valid xi_data[*]}]
+set_input_delay  {*}$outside -min $exchange_hold             [get_ports {xi_valid xi_data[*]}]
+set_output_delay {*}$outside -max $exchange_outside          [get_ports {xo_valid xo_data[*]}]
+set_output_delay {*}$outside -min [expr {-$exchange_hold}]   [get_ports {xo_valid xo_data[*]}]
 
 # reset and group
 set control_inputs [get_ports {rst_n grp_id[*]}]

@@ -32,4 +32,7 @@ if {![info exists ::flow_test_pins_free] || !$::flow_test_pins_free} {
 # registered port.
 set scan_outside [expr {0.30 * $clk_period}]
 
+# The exchange holds for 5% of the period at each end.
+set exchange_hold [expr {0.05 * $clk_period}]
+
 source constraints/mcs_bank_common.sdc

@@ -28,6 +28,7 @@ if {![info exists ::flow_test_pins_free] || !$::flow_test_pins_free} {
 # Port budgets
 # ----------------------------------------------------------------------
 
-set scan_outside [expr {0.30 * $clk_period}]
+set scan_outside  [expr {0.30 * $clk_period}]
+set exchange_hold 0
 
 source constraints/mcs_bank_common.sdc

@@ -49,12 +49,13 @@ output_ns = [0.0, 0.283]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# exchange: the top's mux and wire take 60% of the period
+# exchange: the top's mux and wire and the partner's end take 80% of the
+# period, and the partner's xo holds for 5% of it
 [[timing.port]]
 name      = ["xi_*", "xo_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.566]
-output_ns = [0.0, 0.566]
+input_ns  = [0.048, 0.754]
+output_ns = [0.0, 0.754]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
