@@ -79,9 +79,9 @@ bank-fill: bank-droute
 # Hold repair on the routed database
 bank-eco: bank-fill
 	@$(STAGE) $(BANK)/.stamps/5_4_eco $(BANK)/logs/5_4_eco.log \
-	    "flow/eco.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_3_fill.odb $(BANK)/5_3_fill.spef" \
+	    "flow/eco.sh flow/eco.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_3_fill.odb $(BANK)/5_3_fill.spef" \
 	    "$(BANK)/5_4_eco.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/eco.tcl
+	    env $(bank_env) flow/eco.sh $(OPENROAD) flow/eco.tcl
 
 bank-final: bank-eco
 	@$(STAGE) $(BANK)/.stamps/6_final $(BANK)/logs/6_final.log \
@@ -202,9 +202,9 @@ top-fill: top-droute
 # Hold repair on the routed database
 top-eco: top-fill
 	@$(STAGE) $(TOP)/.stamps/5_4_eco $(TOP)/logs/5_4_eco.log \
-	    "flow/eco.tcl $(top_scripts) $(top_sdc) $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef $(bank_views)" \
+	    "flow/eco.sh flow/eco.tcl $(top_scripts) $(top_sdc) $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef $(bank_views)" \
 	    "$(TOP)/5_4_eco.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/eco.tcl
+	    env $(top_env) flow/eco.sh $(OPENROAD) flow/eco.tcl
 
 top-final: top-eco bank-final
 	@$(STAGE) $(TOP)/.stamps/6_final $(TOP)/logs/6_final.log \

@@ -313,6 +313,13 @@ and leave a long wire from each mux to its bank. The mux and select register
 of each destination are therefore held in a strip of the spine beside that
 bank's ``xi`` pins, 8 um deep and 6 um wider than the pins on each side.
 
+Synthesis merges the two row copies of the trace broadcast register, so each
+bit drives the trace pins of all eight banks. These 201 registers are held
+in a box of 40 x 20 um at the middle of the spine, centred between the trace
+pins of bank 0 and bank 3, so that no bank pin is more than about 250 um of
+wire away. Placed freely, they sat near the trace port registers at the
+south edge (run 008).
+
 The size of the die follows from the floorplan, with a border of 10 um, as
 given below.
 
@@ -390,11 +397,20 @@ edge, 30 um from the middle of the spine. Every path of the tree is
 therefore 194 + 141 + 70.5 + 30 = 435.5 um long. Each branch leaves the
 centre through a buffer of its own, so that no trunk net is longer than one
 branch, and the trunk's buffers are fixed in place. The trunk nets are
-routed at double width and double spacing. The top's own flip-flops hang on
-a tree that clock tree synthesis builds under a buffer at the centre. Delay
-buffers ahead of that tree bring the mean arrival at the top's flip-flops to
-the arrival at the bank pins plus the mean insertion of the bank registers,
-which the bank's SS view states.
+routed at double width and double spacing, except the leaf nets from the
+last buffers to the bank pins, which are 30 um long.
+
+The top's own flip-flops are split into six regions: the spine beside each
+of the four bank columns, the south row's channels and edge, and the north
+row's channels and edge. Each region has a root buffer beside a trunk
+buffer, on that buffer's short output net, and clock tree synthesis builds
+a tree under each root. The spine roots stand at the leaves, the south root
+at the port and the north root at the centre. Delay buffers after each root
+bring the mean arrival of that region's flip-flops to the arrival at the
+bank pins plus the mean insertion of the bank registers, which the bank's
+SS view states. A single tree for all of them, rooted at the centre, clocked
+the trace port registers at the south edge 316 ps after the earliest spine
+registers (run 008), which broke the port skew limit.
 
 In the bank, clock tree synthesis builds the register tree with the SRAM
 clock pins disconnected. The ungated registers near the SRAM row are more
@@ -427,17 +443,25 @@ The grid of each level is given below.
 Level   Layers       Use
 ======= ============ ==================================================
 top     M9           a VDD and a VSS strap, 2 um wide and 6 um apart,
-                     under each bump column and midway between two
-                     columns (25 um pitch), with feed points along the
-                     strap of the pad's own net
+                     under each bump column and at the thirds between
+                     two columns (16.667 um pitch), with feed points
+                     along the strap of the pad's own net
 top     M8           the same pairs under and between the bump rows
 top     M7           0.544 um straps, VDD and VSS 2.7 um apart
 top     M6           0.288 um straps, VDD and VSS 2.7 um apart, down
-                     to the bank M5 stripes and the spine rails
+                     to the bank M5 stripes and the spine rails, and
+                     one more VDD strap at the spine's south edge
 bank    M5           stripes, which are the bank's supply pins
 bank    M3           straps
 bank    M1, M2       rails
 ======= ============ ==================================================
+
+The regular M6 VDD strap nearest the spine's south edge falls in the bank
+halo, where the spine's M5 straps end, so the lowest rows of the spine
+reached M6 over 4.4 um of M5. With the clock tree's root buffers on those
+rows, VDD dropped 2.64% there (run 008). The extra strap and the M8 and M9
+pairs at the thirds of the bump pitch gave 1.86% in a solve of the same
+layout with the same instance power (estimate).
 
 10.3 Limit
 ----------
@@ -531,6 +555,14 @@ ps, which holds the 260 ps of wire and the 75 ps of the mux of section 8.
 Each bank end keeps about 20% (189 ps) for its register and the 20 um to the
 pin, so ``xo_*`` and ``xi_*`` are constrained with 566 + 189 = 755 ps of
 external delay. The other bank ports are registered at the pins.
+
+For hold, each ``xo_*`` pin must not change until 5% of the period (47 ps)
+after the mean clock arrival at the bank's registers, and each ``xi_*``
+register may rely on that. The xi registers are clocked up to 40 ps after
+the mean at FF, so a minimum input delay of zero would put hold buffers on
+a path that has only 189 ps. The top's own timing and the flat timing of
+both levels check the real exchange hold. In shift mode both minimums are
+zero.
 
 The bank's timing views are written one corner a session, from an SDC that
 sets no driving cell on the clock port, because the top's tree drives that

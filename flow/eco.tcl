@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    hold repair on the routed database
+# eco.tcl    slew and hold repair on the routed database
 # ----------------------------------------------------------------------
 
 set flow_corners {SS FF}
@@ -31,7 +31,7 @@ proc slack_lines {label} {
 slack_lines before
 
 # ----------------------------------------------------------------------
-# Hold repair
+# Slew and hold repair
 # ----------------------------------------------------------------------
 
 # Only the new buffers may move, so every placed cell is locked while they
@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Global-route parasitics put long spine nets at about half the slew
+# that extraction gives them, so slew is repaired again here.
+repair_design -slew_margin 10 -cap_margin 10
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 set mode shift
@@ -73,8 +77,24 @@ foreach inst $locked {
 }
 
 # The nets of every new or resized cell lose their old wires and are
-# routed again. A change of threshold flavour keeps the footprint.
+# routed again. A change of threshold flavour keeps the footprint. So do
+# the nets of cells whose pins the router found without an access point
+# in an earlier attempt (eco.sh).
+set stuck_file $build_dir/5_4_eco_stuck.txt
+set stuck {}
+if {[file exists $stuck_file]} {
+    set channel [open $stuck_file]
+    set stuck [split [string trim [read $channel]] "\n"]
+    close $channel
+}
 set touched {}
+foreach name $stuck {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$stuck_file: no cell $name"
+    }
+    lappend added $inst
+}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -88,20 +108,32 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts $report [format "%-28s %d" cells_added_or_resized [llength $added]]
+puts $report [format "%-28s %d" cells_added_or_resized [expr {[llength $added] - [llength $stuck]}]]
 puts $report [format "%-28s %d" nets_rerouted [dict size $touched]]
 global_route -end_incremental
 
 # A detailed route of an unchanged layout can stop on a pin without an
-# access point (DRT-1231), so it runs only when buffers were added.
-# When the route stops so, the routed database is handed on unchanged and
-# the report says so.
-if {[llength $added] && [catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1} message]} {
-    puts $report [format "%-28s %s" repair_not_applied $message]
-    close $report
-    file copy -force $build_dir/5_3_fill.odb $build_dir/5_4_eco.odb
-    exit 0
+# access point (DRT-1231), so it runs only when buffers were added. The
+# pin is often on an untouched net beside a new buffer. Its cell is then
+# noted and the stage ends with status 3, so that eco.sh runs it again
+# with that cell's nets rerouted too: a second detailed route in the same
+# session reroutes the whole layout.
+if {[llength $added]} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$stopped} {
+        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
+            error "detailed route stopped: $message"
+        }
+        set channel [open $stuck_file a]
+        puts $channel $inst_name
+        close $channel
+        puts "detailed route stopped at $inst_name; the stage runs again"
+        exit 3
+    }
 }
+puts $report [format "%-28s %d" stuck_cells_rerouted [llength $stuck]]
 
 # ----------------------------------------------------------------------
 # Filler and reports

@@ -82,33 +82,100 @@ foreach entry $bank_pins {
     $iterm connect [dict get $leaf_nets [format %.3f $x]]
 }
 
-# The top's registers hang on a tree of their own under the centre.
-set register_root [clock_buffer clk_registers_root $trunk_buffer $centre_x [expr {$spine_y + $trunk_split_offset}] $centre FIRM]
-foreach iterm $register_pins {
-    $iterm connect $register_root
-}
-
 # ----------------------------------------------------------------------
 # Trunk wires
 # ----------------------------------------------------------------------
 
 # Double width and spacing on the trunk, against crosstalk and wire
-# resistance over its length.
+# resistance over its length. The leaf nets, 30 um to each bank pin,
+# keep the default rule: at the north banks' clock pins their wide vias
+# were shorted to the M6 VDD strap beside the pin.
 create_ndr -name clock_trunk \
     -spacing {M4 0.144 M5 0.144 M6 0.256 M7 0.256} \
     -width   {M4 0.072 M5 0.072 M6 0.128 M7 0.128}
 foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    if {$net ni [dict values $leaf_nets]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 
 # ----------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------
 
+# One tree for all of the top's registers, rooted at the centre, clocked
+# the trace port registers at the south edge 300 ps after the spine's.
+# Each region gets a root of its own instead: the spine beside a column
+# from that column's leaf, the south channel and edge from the first
+# trunk net, and the north from the centre. Every root is delayed to the
+# same target below.
+set south_top    -1e9
+set north_bottom 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mcs_bank"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] / double($dbu) < $spine_y} {
+        set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+    }
+}
+
+proc clock_region {iterm} {
+    global dbu south_top north_bottom columns
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    if {$y < $south_top} {
+        return south
+    }
+    if {$y > $north_bottom} {
+        return north
+    }
+    set nearest 0
+    for {set index 1} {$index < [llength $columns]} {incr index} {
+        if {abs($x - [lindex $columns $index]) < abs($x - [lindex $columns $nearest])} {
+            set nearest $index
+        }
+    }
+    return spine$nearest
+}
+
+# Each root stands beside a trunk buffer and takes that buffer's short
+# output net, which adds about 1 ps at the bank pins: the south root at
+# the port, the north root at the centre, and each spine root at its
+# column's leaf. Long trunk nets are left alone, since a load there
+# slows their slew.
+set region_places [dict create \
+    south [list [expr {$port_x - $trunk_split_offset}] [expr {$port_y + $trunk_port_offset}] [lindex $trunk_nets 1]] \
+    north [list $centre_x [expr {$spine_y + $trunk_split_offset}] $centre]]
+foreach column $columns {
+    dict set region_places spine[lsearch $columns $column] \
+        [list $column [expr {$spine_y + $trunk_split_offset}] [dict get $leaf_nets $column]]
+}
+
+set region_pins {}
+foreach iterm $register_pins {
+    dict lappend region_pins [clock_region $iterm] $iterm
+}
+set region_roots {}
+dict for {region iterms} $region_pins {
+    lassign [dict get $region_places $region] x y feed
+    set root [clock_buffer clk_registers_$region $trunk_buffer $x $y $feed FIRM]
+    foreach iterm $iterms {
+        $iterm connect $root
+    }
+    dict set region_roots $region $root
+    puts [format "clock region %-8s %5d sinks" $region [llength $iterms]]
+}
+
 # The top's clk registers and the APB registers on pclk get plain trees.
 detailed_placement
 clock_tree_synthesis \
-    -clk_nets                      [list [$register_root getName] [[[$block findBTerm pclk] getNet] getName]] \
+    -clk_nets                      [concat [lmap net [dict values $region_roots] {$net getName}] \
+                                       [[[$block findBTerm pclk] getNet] getName]] \
     -root_buf                      BUFx12f_ASAP7_75t_SL \
     -buf_list                      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
@@ -135,4 +202,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set bank_clock_iterms [lmap entry $bank_pins {lindex $entry 0}]
 set target [expr {[mean_arrival $bank_clock_iterms] + $bank_insertion}]
-match_arrival clk_registers_root [register_clock_pins] $target $trunk_buffer $delay_step $delay_max
+set region_registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend region_registers [clock_region $iterm] $iterm
+    }
+}
+dict for {region iterms} $region_registers {
+    match_arrival clk_registers_$region $iterms $target $trunk_buffer $delay_step $delay_max
+}

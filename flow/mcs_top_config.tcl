@@ -68,12 +68,14 @@ set bump_pad_width   16.0
 
 # Under each pad row and column, a VDD and a VSS strap of the widest that
 # the layers allow. With 1.6 um straps the drop from the bumps to the
-# banks' M5 read about twice the top's share.
+# banks' M5 read about twice the top's share. Three pairs per bump pitch
+# is the densest that keeps a pair under every bump, and 16.667 drifts
+# 1 nm a bump, well inside the 2 um straps.
 set m8_strap_width   2.0
 set m9_strap_width   2.0
 set strap_gap        6.0
 set straps_per_net   1
-set m89_strap_pitch  25.0
+set m89_strap_pitch  16.667
 
 # ----------------------------------------------------------------------
 # Placement
@@ -84,6 +86,11 @@ set place_density    0.60
 # Each destination's exchange select in a strip beside its xi pins
 set exchange_strip_margin 6.0
 set exchange_strip_depth  8.0
+
+# The trace broadcast registers in a box at the spine's centre
+set trace_box_width       40.0
+set trace_box_height      20.0
+
 set signal_layers    M2-M7
 
 # ----------------------------------------------------------------------
@@ -102,7 +109,7 @@ set cts_cluster_diameter 40
 
 # One BUFx16f stage and its wire are about 20 ps at SS.
 set delay_step           20.0
-set delay_max            16
+set delay_max            24
 
 set setup_margin         10
 set hold_margin          15

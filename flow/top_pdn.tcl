@@ -20,8 +20,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 carry power only. The bumps form a checkerboard, so each bump
 # row and column gets straps of both nets side by side under its pads,
-# and every bump lands on straps of its own net. A second pair between
-# each two bump rows and columns halves the way down to M7. M6 and M7 take it down
+# and every bump lands on straps of its own net. Two more pairs between
+# each two bump rows and columns shorten the way down to M7. M6 and M7 take it down
 # to the banks' M5 stripes and to the rails of the spine and channels.
 lassign [ord::get_die_area] die_llx die_lly die_urx die_ury
 lassign [ord::get_core_area] core_llx core_lly core_urx core_ury
@@ -54,6 +54,21 @@ for {set k 0} {$k < $straps_per_net} {incr k} {
     add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $pair_spacing \
         -pitch $m89_strap_pitch -offset [expr {$bump_x0 - $die_llx + $edge}] -starts_with POWER
 }
+# The VDD strap of M6 nearest the spine's south edge falls in the bank
+# halo, where the spine's M5 does not reach, so the lowest rows of the
+# spine would climb 4.4 um of M5 to the next one. One more VDD strap just
+# inside the halo feeds them. Offsets count from the core's edge to the
+# strap's centre.
+set south_tops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+        lappend south_tops [expr {double([[$inst getBBox] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    }
+}
+set spine_bottom [expr {[tcl::mathfunc::max {*}$south_tops] + $bank_halo}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -nets VDD \
+    -pitch [expr {$core_ury - $core_lly}] -offset [expr {$spine_bottom - $core_lly + $m6_strap_width}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
