@@ -35,8 +35,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # The exchange runs from the partner's xo register through the top's
 # mux to the xi register in one cycle. The top's wire and mux take about
 # 60% of the period and the partner's end 20%, so each end sees 80%
-# outside. In functional mode the partner's xo holds for exchange_hold
-# after the mean clock arrival, and the xi registers rely on that.
+# outside. The partner's xo holds for exchange_hold after the mean clock
+# arrival, and the xi registers rely on that.
 # Every other port is registered at the pin and leaves 30% of the
 # period to the top.
 set exchange_outside [expr {0.80 * $clk_period}]

@@ -28,7 +28,10 @@ if {![info exists ::flow_test_pins_free] || !$::flow_test_pins_free} {
 # Port budgets
 # ----------------------------------------------------------------------
 
-set scan_outside  [expr {0.30 * $clk_period}]
-set exchange_hold 0
+set scan_outside [expr {0.30 * $clk_period}]
+
+# The partner's xo holds as long as in functional mode, since hold does
+# not depend on the period.
+set exchange_hold [expr {0.05 * 943.4}]
 
 source constraints/mcs_bank_common.sdc

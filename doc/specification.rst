@@ -561,8 +561,8 @@ after the mean clock arrival at the bank's registers, and each ``xi_*``
 register may rely on that. The xi registers are clocked up to 40 ps after
 the mean at FF, so a minimum input delay of zero would put hold buffers on
 a path that has only 189 ps. The top's own timing and the flat timing of
-both levels check the real exchange hold. In shift mode both minimums are
-zero.
+both levels check the real exchange hold. The same minimums hold in shift
+mode, since hold does not depend on the period.
 
 The bank's timing views are written one corner a session, from an SDC that
 sets no driving cell on the clock port, because the top's tree drives that

@@ -25,6 +25,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 006 top   global route  -26.1 ps  -         -2.4 ps  0        -   4,981 um2
 007 bank  sign-off      +13.3 ps  0         +10.0 ps 0        0   4,307 um2
 008 top   sign-off      -95.9 ps  -23.18 ns -7.6 ps  some     8   5,391 um2
+009 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -38,6 +39,8 @@ The records are:
 - 007_bank_signoff.rst: the bank's slew repaired, and its sign-off passed.
 - 008_top_routed.rst: exchange selects, resistance-aware routing, the top's
   grid and its first sign-off run.
+- 009_bank_signoff.rst: the bank at the exchange budgets of the
+  specification, signed off again.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, which the sign-off command writes with ``--record``.

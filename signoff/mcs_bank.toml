@@ -68,11 +68,11 @@ output_ns = [0.0, 0.283]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# shift mode at 10 ns
+# shift mode at 10 ns, with the exchange's hold as in functional mode
 [[timing.port]]
 name      = ["xi_*", "xo_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 6.0]
+input_ns  = [0.048, 6.0]
 output_ns = [0.0, 6.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
