@@ -313,13 +313,6 @@ and leave a long wire from each mux to its bank. The mux and select register
 of each destination are therefore held in a strip of the spine beside that
 bank's ``xi`` pins, 8 um deep and 6 um wider than the pins on each side.
 
-Synthesis merges the two row copies of the trace broadcast register, so each
-bit drives the trace pins of all eight banks. These 201 registers are held
-in a box of 40 x 20 um at the middle of the spine, centred between the trace
-pins of bank 0 and bank 3, so that no bank pin is more than about 250 um of
-wire away. Placed freely, they sat near the trace port registers at the
-south edge (run 008).
-
 The size of the die follows from the floorplan, with a border of 10 um, as
 given below.
 

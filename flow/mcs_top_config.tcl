@@ -86,11 +86,6 @@ set place_density    0.60
 # Each destination's exchange select in a strip beside its xi pins
 set exchange_strip_margin 6.0
 set exchange_strip_depth  8.0
-
-# The trace broadcast registers in a box at the spine's centre
-set trace_box_width       40.0
-set trace_box_height      20.0
-
 set signal_layers    M2-M7
 
 # ----------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# mcs_top_groups.tcl    placement groups of exchange selects and trace
+# mcs_top_groups.tcl    exchange select logic at each destination bank
 # ----------------------------------------------------------------------
 
 # Each destination's select logic has inputs from all eight banks and one
@@ -110,58 +110,3 @@ foreach {row orientation names} $bank_rows {
             [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
     }
 }
-
-# ----------------------------------------------------------------------
-# Trace broadcast registers
-# ----------------------------------------------------------------------
-
-# Synthesis merges the two row copies of the trace broadcast, so one
-# register drives a bit to all eight banks. Left alone, the placer draws
-# it towards the trace port registers at the south edge, 250 um from the
-# far banks' trace pins. It is held at the middle of the spine instead,
-# between the trace pins of the outer banks.
-set pins_from {}
-set pins_to {}
-foreach mterm [[[ord::get_db] findMaster mcs_bank] getMTerms] {
-    if {[string match {trc_*} [$mterm getName]]} {
-        lappend pins_from [[$mterm getBBox] xMin]
-        lappend pins_to [[$mterm getBBox] xMax]
-    }
-}
-set trace_west 1e12
-set trace_east -1e12
-set spine_south -1e12
-set spine_north 1e12
-foreach {row orientation names} $bank_rows {
-    foreach name $names {
-        set box [[$block findInst $name] getBBox]
-        set trace_west [expr {min($trace_west, [$box xMin] + [tcl::mathfunc::min {*}$pins_from])}]
-        set trace_east [expr {max($trace_east, [$box xMin] + [tcl::mathfunc::max {*}$pins_to])}]
-        if {$orientation eq "R0"} {
-            set spine_north [expr {min($spine_north, [$box yMin])}]
-        } else {
-            set spine_south [expr {max($spine_south, [$box yMax])}]
-        }
-    }
-}
-set centre_x [expr {($trace_west + $trace_east) / 2}]
-set centre_y [expr {($spine_south + $spine_north) / 2}]
-set half_width  [expr {round($trace_box_width * $dbu / 2)}]
-set half_height [expr {round($trace_box_height * $dbu / 2)}]
-set region [odb::dbRegion_create $block trace_broadcast]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$centre_x - $half_width}] [expr {$centre_y - $half_height}] \
-    [expr {$centre_x + $half_width}] [expr {$centre_y + $half_height}]
-set group [odb::dbGroup_create $region trace_broadcast]
-set count 0
-foreach inst [$block getInsts] {
-    if {[regexp {^trc_(data|addr|valid)\\\[.*_reg$} [$inst getName]]} {
-        $group addInst $inst
-        incr count
-    }
-}
-if {$count == 0} {
-    error "no trace broadcast registers found"
-}
-puts [format "trace group %5d registers in %.1f x %.1f um at (%.1f, %.1f)" $count \
-    $trace_box_width $trace_box_height [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]

@@ -94,7 +94,7 @@ if {[llength $placed_pins] != [llength [$block getBTerms]]} {
 }
 
 # ----------------------------------------------------------------------
-# Exchange select and trace broadcast groups
+# Exchange select groups
 # ----------------------------------------------------------------------
 
 source flow/mcs_top_groups.tcl

@@ -7,9 +7,9 @@ sumcheck over BabyBear and its quartic extension, sending the round
 polynomials to a transcript unit. It is built in ASAP7 for 1.06 GHz at SS as
 eight hardened bank partitions (`mcs_bank`) under a top (`mcs_top`).
 
-![Routed bank partition](runs/007_bank_final.png)
+![Routed bank partition](runs/009_bank_final.png)
 
-The routed bank partition (run 007): the five SRAMs along the north edge,
+The routed bank partition (run 009): the five SRAMs along the north edge,
 the datapath below them, the M5 supply stripes over the whole outline and
 the pins on the south edge.
 
@@ -31,16 +31,16 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Pair cost | 18 cycles (goal), 36 accepted | 36 cycles (`MULTIPLIERS` = 1) | bench workload, run 007 |
-| Bank cells | about 26,000 | 28,633 synthesized, 32,634 routed | run 007 |
+| Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 009 |
 | Top cells | about 16,000 | 26,863 synthesized, 41,915 routed | run 008 |
-| Bank setup slack, every mode and corner | 0 | +13.3 ps | run 007, sign-off |
-| Bank hold slack, every mode and corner | 0 | +10.0 ps | run 007, sign-off |
-| Bank slew | 0.32 ns | 0.294 ns | run 007, sign-off |
-| Bank outline | 1 : 1.2 at 54% | 129.2 x 155.0 um, 55.2% | run 007, `check_layout.tcl` |
-| Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 007, sign-off |
-| Bank static drop, window | 0.3% | passes | run 007, sign-off |
-| Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.202% and 0.252% | run 007, `peak_ir.tcl` |
-| Bank power, workload window | | 34.1 mW at TT | run 007, sign-off |
+| Bank setup slack, every mode and corner | 0 | +10.2 ps | run 009, sign-off |
+| Bank hold slack, every mode and corner | 0 | +10.3 ps | run 009, sign-off |
+| Bank slew | 0.32 ns | 0.292 ns | run 009, sign-off |
+| Bank outline | 1 : 1.2 at 54% | 129.2 x 155.0 um, 55.1% | run 009, `check_layout.tcl` |
+| Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 009, sign-off |
+| Bank static drop, window | 0.3% | 0.218% | run 009, sign-off |
+| Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | run 009, `peak_ir.tcl` |
+| Bank power, workload window | | 34.1 mW at TT | run 009, sign-off |
 | Top insertion to bank pins | 225 ps (plan) | 221.2 to 224.5 ps | run 008, `flat_timing.tcl` |
 | Insertion to any register | at most 595 ps | 343.4 to 527.8 ps at SS | run 008, `flat_timing.tcl` |
 | Top setup slack, every mode and corner | 0 | -95.9 ps (exchange, func SS); flat -137.1 ps (trace broadcast) | run 008, sign-off and `flat_timing.tcl` |
