@@ -16,14 +16,15 @@ the pins on the south edge.
 ## Status
 
 The design is **not signed off** as a whole. The bank partition is signed
-off: `signoff run signoff/mcs_bank.toml` passes every check (run 007). The
-top has been placed, clock-tree built and routed over the signed-off bank
-(run 008), and its first sign-off run, on a final database written before
-the hold repair on the routed top, fails on setup (-96 ps on the exchange),
-slew, clock port skew, the static drop on VDD, one short in the clock trunk
-and two crossing entries. Both levels are built from RTL to GDS by
-`make signoff`. RTL freeze is declared at commit 0a0b2b9: later RTL changes
-need a reason from a report, a review or a failing test.
+off: `signoff run signoff/mcs_bank.toml` passes every check (run 009), with
+its exchange ports at the budgets of the specification. The top's last
+complete sign-off run (run 008) failed on setup, slew, clock port skew, the
+static drop on VDD and one short in the clock trunk. Run 010 rebuilds the top
+with the fixes that run 008 called for: it met setup (+10.0 ps at SS) and
+hold (+15.3 ps at FF) at global route with no overflow, and its detailed
+route had not ended when this README was written. Both levels are built from
+RTL to GDS by `make signoff`. RTL freeze is declared at commit 0a0b2b9:
+later RTL changes need a reason from a report, a review or a failing test.
 
 Targets against measured results are given below. Every timing and power
 figure rests on the typical-only SRAM views and is an estimate.
@@ -58,23 +59,23 @@ figure rests on the typical-only SRAM views and is an estimate.
 
 Open items:
 
-- The top's sign-off run (run 008) judged a final database written before
-  the hold repair on the routed top, whose detailed route was stopped for
-  time. Its `routing`, `drc`, `levels`, `goals` and `record` checks and
-  the top's peak-power drop have not run to the end. The static drop on VDD
-  is 2.64% against 2.1%.
-- Setup at the top misses on the exchange (-96 ps) and, in flat timing, on
-  the trace broadcast (-137 ps) and the transcript port (-51 ps). The bank's
-  SDC gives its exchange ports 566 ps of outside delay where the
-  specification's section 11.3 gives 755 ps, so each bank end keeps twice
-  its share. A bank built to 755 ps met setup but left 23 ps of hold at its
-  `xi` registers, which see the clock late at FF. The trace port registers
-  at the south edge see the clock last of the top's registers, which also
-  breaks the clock port skew (86 ps against 47 ps).
-- Slew at the exchange select's decode nets (0.498 ns), one short between
-  VDD and the clock trunk's leaf nets, and 8 router violations at the top.
-- The pclk scan chain of the top ends on a reset synchronizer's first stage;
-  the stitching is fixed for the next build (run 008).
+- The top's last complete sign-off run (run 008) judged a final database
+  written before the hold repair on the routed top. Its `routing`, `drc`,
+  `levels`, `goals` and `record` checks and the top's peak-power drop did not
+  run to the end. Its misses were setup on the exchange (-96 ps), slew at
+  the exchange select's decode nets (0.498 ns), clock port skew (86 ps
+  against 47 ps), the static drop on VDD (2.64% against 2.1%) and a short
+  between VDD and the clock trunk's leaf nets. Flat timing missed setup on
+  the trace broadcast (-137 ps) and the transcript port (-51 ps).
+- Run 010 addresses each of them in the flow: the bank's exchange budgets
+  of the specification (run 009), regional clock roots for the top's
+  registers, the default rule on the trunk's leaf nets, one more M6 strap
+  and denser M8 and M9 pairs, and slew repair on the extracted layout. None
+  of these has been judged by the sign-off command yet.
+- The bank's database of run 009 was built with a shift SDC that gave the
+  exchange no hold minimum. The committed SDC gives it 47 ps. The flow made
+  no shift-mode hold fix with either, so a rebuild is expected to give the
+  same layout, but it has not been run.
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
   one multiplier a bank, which the requirements accept at 36 cycles, and the
   goal is to be re-issued at 36 (`signoff/pending`, run 001).
