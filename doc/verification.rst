@@ -19,7 +19,8 @@ watchdog and ends with ``BENCH PASS``. The runs are listed below.
 ================ ==========================================================
 Run              Content
 ================ ==========================================================
-basic            case mixed, identity map, STATUS before, during and after
+basic            case mixed, identity map, STATUS before, during and after,
+                 then case edges with no reset between the runs
 workload         case workload at full rate, the rate and power figures
 backpressure     gaps on the trace, stalls on the polynomial port, early
                  and late challenges, then case claim_b back to back
@@ -64,47 +65,65 @@ The sign-off command's mutant check passes on the RTL with registered top
 ports and one multiplier a bank: 86.7% of the 30 mutants drawn over all
 modules (26 caught) and 85% of the 20 in control logic (17 caught, one
 proved equivalent) are caught, against bars of 85% and 70%. CI repeats the
-check on every landing. The survivors are given below with the reason that
-no port shows them, where it is known.
+check on every landing.
+
+The adder tree of the top drives ``poly_data`` from the banks' sum registers
+in every cycle, and the interface gives ``poly_data`` no value while
+``poly_valid`` is low. The testbench does not judge ``poly_data`` then, so a
+mutant that changes it only while ``poly_valid`` is low survives. The
+survivors of the top's draw are given below.
 
 ======================================== =================================================
 Survivor                                 Reason
 ======================================== =================================================
 ``xchg_step && upper`` with              The bank of the higher group moves its own
-``xchg_step`` stuck at 0, and            entries in an address round. Its fold result is
-``phase == 3`` with a constant bit       never read by a later round that the top adds,
-inverted, in ``own_rv`` of               because the top takes only the lower group of
-``mcs_bank_seq``                         each pair. Only the bank's own ports show it.
+``xchg_step`` stuck at 0, and            entries in an address round. Its later sums and
+``phase == 3`` with a constant bit       entries reach only banks of higher groups, which
+inverted, in ``own_rv`` of               the top masks, so no beat changes. The next
+``mcs_bank_seq``                         START opens the mask, and ``poly_data`` then
+                                         differs while ``poly_valid`` is low.
 address SRAM write data bit 63 stuck     Address bits above 2 are stored and never read.
 at 0
-``finish`` stuck at 0 in the             Not analysed. A test is still to be found.
-sequencer's command register
-``!start`` stuck at 1 in                 Not analysed. A test is still to be found.
-``final_step`` of the sequencer
+``finish`` stuck at 0 in the             After FINAL the bank keeps its command and sends
+sequencer's command register             the final sums again every 32 cycles until the
+                                         next command. One bank's ``sum_valid`` never
+                                         forms a beat. The top waits for the done pulses
+                                         of all eight banks, which end each command in
+                                         the same cycle, so an extra pulse changes
+                                         nothing. The next START opens the mask, and
+                                         ``poly_data`` then differs while ``poly_valid``
+                                         is low.
+``!start`` stuck at 1 in                 The bank reads its SRAMs in the first cycle of
+``final_step`` of the sequencer          FINAL too. The read of word 0 in the next cycle
+                                         replaces the data before any register takes it.
 ``!rst_n`` stuck at 1 in the data        A power-saving enable. The gate stays open.
 enable of the multiplier
 reset of ``step`` in the extension       The issue register shifts itself clear in 9
 product unit lost                        cycles, well inside the 48-cycle reset.
 ======================================== =================================================
 
-The bank's own sign-off run (run 007) draws its mutants over the bank's
-modules and passes too: 29 of 30 over all modules (96.7%) and 16 of 20 in
-control logic (80%) are caught. Its survivors are given below. One repeats a row of
-the table above, one is likely another, and three have not been analysed.
+The bank's own mutant check draws its mutants over the bank's modules and
+passes too: 29 of 30 over all modules (96.7%) and 17 of 20 in control logic
+(85%) are caught. The second run in basic catches ``sum_load`` stuck at 1 in
+``finish`` of the sequencer, which ends the round-1 evaluation that follows a
+FINAL in its first cycle. The survivors are given below.
 
 ======================================== =================================================
 Survivor                                 Reason
 ======================================== =================================================
-bit 110 of ``beat`` in                   Not analysed.
-``mcs_table_former`` inverted
-``is_eval`` stuck at 1 in                Not analysed.
-``eval_active`` of the sequencer
-``sum_load`` stuck at 1 in               Not analysed.
-``finish`` of the sequencer
-``!rst_n`` stuck at 1 in the data        A power-saving enable, as above.
-enable of the multiplier
-``own_rv`` stuck at 0 in                 Likely the higher group's own entries, as in
-``rv_odd_enable`` of the sequencer       the first row above. Not confirmed.
+bit 110 of ``beat`` in                   It reaches only bit 46 of the address SRAM, an
+``mcs_table_former`` inverted            address bit that is stored and never read.
+``is_eval`` stuck at 1 in                The claim register is then loaded outside the
+``eval_active`` of the sequencer         evaluation too. It is read only at beat 0 of
+                                         round 1, after it has been loaded in every cycle
+                                         of that evaluation. A core reset in the round-1
+                                         fold copies it to the sum register, which shows
+                                         only on ``poly_data`` while ``poly_valid`` is
+                                         low.
+reset of ``step`` in the extension       As above.
+product unit lost
+``own_rv`` stuck at 0 in                 The higher group's own entries, as in the first
+``rv_odd_enable`` of the sequencer       row of the table above.
 ======================================== =================================================
 
 The trace port's flag that recorded an error already seen was removed from

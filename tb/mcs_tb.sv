@@ -916,7 +916,7 @@ module mcs_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // basic: one run with STATUS in each phase
+  // basic: a run with STATUS in each phase, then a second run
   // ----------------------------------------------------------------------
 
   task automatic test_basic();
@@ -950,6 +950,9 @@ module mcs_tb;
 
     wait_done("mixed");
     check_status(0, 1, 0, DONT_CARE, DONT_CARE, "after the run");
+
+    // second run with no reset between
+    full_run(EDGES, FEED_NOW, "edges after mixed");
   endtask
 
   // ----------------------------------------------------------------------

@@ -55,7 +55,7 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists | runs 007 and 008, `scan_shift.py` |
 | Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 007 and 008, `reset_x.py` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | run 005, sign-off |
-| Mutants | 85% and 70% | top's draw 86.7% and 85% (CI); bank's 96.7% and 80% | CI; run 007, sign-off |
+| Mutants | 85% and 70% | top's draw 86.7% and 85%, bank's 96.7% and 85% | CI, `mutants` check |
 
 Open items:
 
@@ -82,7 +82,9 @@ Open items:
 - The top is 26,863 cells against a plan of 16,000, mostly in the adder tree
   of the round-sum reduction.
 - Survivors of the mutant draws are listed with their reasons in
-  `doc/verification.rst`. Five of them have not been analysed.
+  `doc/verification.rst`. Five of them change `poly_data` only while
+  `poly_valid` is low, where the interface gives it no value and the
+  testbench does not judge it.
 
 ## Layout of the repository
 
