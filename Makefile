@@ -121,9 +121,12 @@ bank-checks: bank-place
 	    "scripts/check_floorplan.tcl flow/mcs_bank_config.tcl $(BANK)/4_place.odb" "" "" \
 	    env CHECK_DB=$(BANK)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Early views of the placed bank for CI; bank-views replaces them
+# Early views of the placed bank for CI; bank-views replaces them.
+# They share the final views' names, so they are not written once the
+# final views stand, since those would then count as current.
 bank-abstract: bank-place
-	@for corner in ss tt ff; do \
+	@if [ -f $(BANK)/.stamps/6_views_ss ]; then echo "4_place_abstract: final views stand, stage skipped"; exit 0; fi; \
+	for corner in ss tt ff; do \
 	    $(STAGE) $(BANK)/.stamps/4_place_abstract_$$corner $(BANK)/logs/4_place_abstract_$$corner.log \
 	        "flow/abstract.tcl $(bank_scripts) $(bank_sdc) $(BANK)/4_place.odb" \
 	        "$(BANK)/mcs_bank_$$corner.lib" "" \
