@@ -78,9 +78,11 @@ The first sign-off run of this layout failed hold in shift mode at the
 ``xi`` registers by 27 to 33 ps, because the shift SDC still gave the
 exchange a minimum of zero. The contract does not depend on the period, so
 the shift SDC now gives it too, and the second run passed. The layout was
-built with the earlier shift SDC. The flow's routed repair found no hold
-fix to make in shift mode with it, so a rebuild is expected to give the
-same layout, but that was not run.
+built with the earlier shift SDC. A rebuild from the floorplan with the
+present SDC (commit ce0fb44, ``make bank-views THREADS=3`` in a separate
+build folder) gave the same placed, routed and repaired database, netlist,
+DEF, LEF, Liberty views and GDS byte for byte, and the same SPEF apart from
+its date line, so the sign-off run above stands for the present SDC.
 
 The repair stage stopped on DRT-1231 at ``sum_data[23]_reg/SE`` after
 placing two hold buffers. A second detailed route in the same session
@@ -90,5 +92,4 @@ cell's nets rerouted. The second attempt routed clean.
 4. Not met or not checked
 =========================
 
-Flat timing over both levels waits for the top of run 010. A rebuild of the
-bank with the present shift SDC was not run (see above).
+Flat timing over both levels waits for the top of run 010.

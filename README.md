@@ -72,10 +72,6 @@ Open items:
   registers, the default rule on the trunk's leaf nets, one more M6 strap
   and denser M8 and M9 pairs, and slew repair on the extracted layout. None
   of these has been judged by the sign-off command yet.
-- The bank's database of run 009 was built with a shift SDC that gave the
-  exchange no hold minimum. The committed SDC gives it 47 ps. The flow made
-  no shift-mode hold fix with either, so a rebuild is expected to give the
-  same layout, but it has not been run.
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
   one multiplier a bank, which the requirements accept at 36 cycles, and the
   goal is to be re-issued at 36 (`signoff/pending`, run 001).
