@@ -47,7 +47,22 @@ global_route -start_incremental
 
 # Global-route parasitics put long spine nets at about half the slew
 # that extraction gives them, so slew is repaired again here.
+# Without wire RC the repair can only resize, which left the top's long
+# select nets at 0.41 ns. The bank signs off with resizing alone.
+if {![info exists eco_wire_repair]} {
+    set eco_wire_repair 0
+}
+if {$eco_wire_repair} {
+    set_flow_rc
+}
 repair_design -slew_margin 10 -cap_margin 10
+
+# Extraction also shows setup misses on long spine nets that the global
+# route's estimates put on faster layers.
+if {$eco_wire_repair} {
+    repair_timing -setup -setup_margin 0 -skip_last_gasp -max_buffer_percent 5
+    slack_lines after_setup_repair
+}
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 set mode shift

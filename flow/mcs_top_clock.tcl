@@ -86,13 +86,15 @@ foreach entry $bank_pins {
 # Trunk wires
 # ----------------------------------------------------------------------
 
-# Double width and spacing on the trunk, against crosstalk and wire
+# Wider wires and double spacing on the trunk, against crosstalk and wire
 # resistance over its length. The leaf nets, 30 um to each bank pin,
 # keep the default rule: at the north banks' clock pins their wide vias
-# were shorted to the M6 VDD strap beside the pin.
+# were shorted to the M6 VDD strap beside the pin. The kit's rules forbid
+# a width at an even multiple of the minimum, which 0.128 um was on M6 and
+# M7, so those take 0.16 um from the layers' width table.
 create_ndr -name clock_trunk \
     -spacing {M4 0.144 M5 0.144 M6 0.256 M7 0.256} \
-    -width   {M4 0.072 M5 0.072 M6 0.128 M7 0.128}
+    -width   {M4 0.072 M5 0.072 M6 0.160 M7 0.160}
 foreach net $trunk_nets {
     if {$net ni [dict values $leaf_nets]} {
         assign_ndr -ndr clock_trunk -net [$net getName]

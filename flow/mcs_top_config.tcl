@@ -108,6 +108,7 @@ set delay_max            24
 
 set setup_margin         10
 set hold_margin          15
+set eco_wire_repair      1
 
 # ----------------------------------------------------------------------
 # Routing

@@ -122,11 +122,15 @@ proc stitch_scan_chains {insts chain_ids edge max_length in_port out_port {keep_
         foreach entry [concat $outward $inward] {
             lappend order [lindex $entry 0]
         }
+        # The last flop that may end the chain is moved to its end.
         set position [expr {[llength $order] - 1}]
-        while {$position > 0 && [matches_any [[lindex $order $position] getName] $keep_off_end]} {
-            set order [lreplace $order $position-1 $position [lindex $order $position] [lindex $order $position-1]]
+        while {$position >= 0 && [matches_any [[lindex $order $position] getName] $keep_off_end]} {
             incr position -1
         }
+        if {$position < 0} {
+            error "scan chain $chain holds only synchronizer first stages"
+        }
+        set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
 
         set in_net [[$block findBTerm "$in_port\[$chain\]"] getNet]
         if {$in_net eq "NULL"} {
