@@ -26,7 +26,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 007 bank  sign-off      +13.3 ps  0         +10.0 ps 0        0   4,307 um2
 008 top   sign-off      -95.9 ps  -23.18 ns -7.6 ps  some     8   5,391 um2
 009 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
-010 top   global route  +10.0 ps  0         +15.3 ps 0        -   5,249 um2
+010 top   sign-off      -53.9 ps  -2.49 ns  +11.1 ps 0        12  5,197 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -42,8 +42,8 @@ The records are:
   grid and its first sign-off run.
 - 009_bank_signoff.rst: the bank at the exchange budgets of the
   specification, signed off again.
-- 010_top_rebuilt.rst: the top rebuilt with regional clock roots, the
-  trace box that overflowed global route, and the grid change.
+- 010_top_rebuilt.rst: the top rebuilt with regional clock roots and a
+  denser grid, its sign-off run, and the fixes that run calls for.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, which the sign-off command writes with ``--record``.

@@ -17,14 +17,16 @@ the pins on the south edge.
 
 The design is **not signed off** as a whole. The bank partition is signed
 off: `signoff run signoff/mcs_bank.toml` passes every check (run 009), with
-its exchange ports at the budgets of the specification. The top's last
-complete sign-off run (run 008) failed on setup, slew, clock port skew, the
-static drop on VDD and one short in the clock trunk. Run 010 rebuilds the top
-with the fixes that run 008 called for: it met setup (+10.0 ps at SS) and
-hold (+15.3 ps at FF) at global route with no overflow, and its detailed
-route had not ended when this README was written. Both levels are built from
-RTL to GDS by `make signoff`. RTL freeze is declared at commit 0a0b2b9:
-later RTL changes need a reason from a report, a review or a failing test.
+its exchange ports at the budgets of the specification. The top's sign-off
+run (run 010) passed 24 checks, among them clocks, routing, LVS, power and
+the static drop, and failed on five: setup on the exchange (-53.9 ps),
+slew on the exchange select nets, a scan chain that ends on a
+synchronizer's first stage, 12 DRC markers on the clock trunk's width, and
+the missing record row. Each stands in `signoff/pending` with the flow
+change that addresses it, and those changes have not yet run through a
+whole top build. Both levels are built from RTL to GDS by `make signoff`.
+RTL freeze is declared at commit 0a0b2b9: later RTL changes need a reason
+from a report, a review or a failing test.
 
 Targets against measured results are given below. Every timing and power
 figure rests on the typical-only SRAM views and is an estimate.
@@ -33,7 +35,7 @@ figure rests on the typical-only SRAM views and is an estimate.
 |---|---|---|---|
 | Pair cost | 18 cycles (goal), 36 accepted | 36 cycles (`MULTIPLIERS` = 1) | bench workload, run 007 |
 | Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 009 |
-| Top cells | about 16,000 | 26,863 synthesized, 41,915 routed | run 008 |
+| Top cells | about 16,000 | 26,863 synthesized, 39,438 routed | run 010 |
 | Bank setup slack, every mode and corner | 0 | +10.2 ps | run 009, sign-off |
 | Bank hold slack, every mode and corner | 0 | +10.3 ps | run 009, sign-off |
 | Bank slew | 0.32 ns | 0.292 ns | run 009, sign-off |
@@ -42,36 +44,39 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Bank static drop, window | 0.3% | 0.218% | run 009, sign-off |
 | Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | run 009, `peak_ir.tcl` |
 | Bank power, workload window | | 34.1 mW at TT | run 009, sign-off |
-| Top insertion to bank pins | 225 ps (plan) | 221.2 to 224.5 ps | run 008, `flat_timing.tcl` |
-| Insertion to any register | at most 595 ps | 343.4 to 527.8 ps at SS | run 008, `flat_timing.tcl` |
-| Top setup slack, every mode and corner | 0 | -95.9 ps (exchange, func SS); flat -137.1 ps (trace broadcast) | run 008, sign-off and `flat_timing.tcl` |
-| Top hold slack, every mode and corner | 0 | -7.6 ps before the hold repair on the routed top | run 008, sign-off |
-| Top slew | 0.32 ns | 0.498 ns on 304 pins | run 008, sign-off |
-| Top static drop, window | 2.1% | 2.64% on VDD at 287.4 mW | run 008, sign-off (`--only power,ir`) |
-| Top static drop, peak | 2.1% at 1.0x | not run | |
-| Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 008, `check_layout.tcl` |
-| Top routing | M1 to M7, no fault | 8 router violations, one short in the clock trunk | run 008, sign-off |
-| SLVT share | at most 32% | 4.8% bank, 11.5% top | runs 007 and 008, `check_layout.tcl` |
-| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists | runs 007 and 008, `scan_shift.py` |
-| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 007 and 008, `reset_x.py` |
+| Top insertion to bank pins | 225 ps (plan) | 208.7 to 217.8 ps | run 010, `flat_timing.tcl` |
+| Insertion to any register | at most 595 ps | 330.6 to 462.0 ps at SS | run 010, `flat_timing.tcl` |
+| Top setup slack, every mode and corner | 0 | -53.9 ps (exchange, func SS); flat -144.0 ps (trace broadcast) | run 010, sign-off and `flat_timing.tcl` |
+| Top hold slack, every mode and corner | 0 | +11.1 ps; flat -4.6 ps (scan enable, shift FF) | run 010, sign-off and `flat_timing.tcl` |
+| Top slew | 0.32 ns | 0.4075 ns on 359 pins | run 010, sign-off |
+| Top static drop, window | 2.1% | 1.71% on VDD, 1.68% on VSS at 287 mW | run 010, sign-off |
+| Top static drop, peak | 2.1% at 1.0x | not measured: `peak_power.tcl` fails to set the exchange's activity | run 010 |
+| Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 010, `check_layout.tcl` |
+| Top routing | M1 to M7, no fault | 0 router violations, LVS clean, 12 DRC markers on the trunk's width | run 010, sign-off |
+| SLVT share | at most 32% | 5.7% bank, 4.6% top | runs 009 and 010, `check_layout.tcl` |
+| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; one top chain ends on a synchronizer's first stage | runs 009 and 010, `scan_shift.py` and sign-off |
+| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 010, `reset_x.py` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | run 005, sign-off |
 | Mutants | 85% and 70% | top's draw 86.7% and 85%, bank's 96.7% and 85% | CI, `mutants` check |
 
 Open items:
 
-- The top's last complete sign-off run (run 008) judged a final database
-  written before the hold repair on the routed top. Its `routing`, `drc`,
-  `levels`, `goals` and `record` checks and the top's peak-power drop did not
-  run to the end. Its misses were setup on the exchange (-96 ps), slew at
-  the exchange select's decode nets (0.498 ns), clock port skew (86 ps
-  against 47 ps), the static drop on VDD (2.64% against 2.1%) and a short
-  between VDD and the clock trunk's leaf nets. Flat timing missed setup on
-  the trace broadcast (-137 ps) and the transcript port (-51 ps).
-- Run 010 addresses each of them in the flow: the bank's exchange budgets
-  of the specification (run 009), regional clock roots for the top's
-  registers, the default rule on the trunk's leaf nets, one more M6 strap
-  and denser M8 and M9 pairs, and slew repair on the extracted layout. None
-  of these has been judged by the sign-off command yet.
+- The top's sign-off misses of run 010 are listed in `signoff/pending`:
+  setup on the exchange (-53.9 ps), slew on the exchange select nets
+  (0.4075 ns), the scan chain of `pclk` ending on a synchronizer's first
+  stage, 12 DRC markers where the clock trunk's M6 and M7 width is an even
+  multiple of the minimum, and the record row. The routed repair now
+  buffers long wires and repairs setup on the extracted top, the trunk
+  takes a legal width and the stitching keeps first stages off a chain's
+  end. None of these has been judged on a routed top yet, and the top needs
+  a rebuild from placement.
+- Flat timing through both levels misses setup by 144 ps on the trace
+  broadcast to the east banks, where the sign-off run's worst path is an
+  exchange path at -53.9 ps. The difference between the two views is not
+  traced. Flat hold misses by up to 4.6 ps at the trace and scan enable
+  inputs at FF.
+- The top's peak-power script fails to set full-rate activity on the
+  exchange's output pins, so the top's peak drop is not measured.
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
   one multiplier a bank, which the requirements accept at 36 cycles, and the
   goal is to be re-issued at 36 (`signoff/pending`, run 001).
