@@ -38,20 +38,42 @@ slack_lines before
 # are legalized. The margin covers the few ps by which flat timing reads
 # hold inside a block worse than the block alone.
 set hold_margin 10
+if {![info exists eco_wire_repair]} {
+    set eco_wire_repair 0
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+
+# At the top, the repair's new nets span the spine. Routed with the
+# router's default settings they took M2 and M3 for most of their length
+# (run 012: 215 um, half on M2), so they get the global-route stage's
+# layer settings and resistance-aware routing here. As in that stage, the
+# incremental route is let through with congestion left for the detailed
+# route, since the adjustments count against a fully routed layout.
+set route_options {}
+if {$eco_wire_repair} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    if {[file exists flow/${design}_route.tcl]} {
+        source flow/${design}_route.tcl
+    }
+    if {[info exists upper_layer_adjustment]} {
+        set_global_routing_layer_adjustment {*}$upper_layer_adjustment
+    }
+    if {[info exists resistance_aware_routing] && $resistance_aware_routing} {
+        lappend route_options -resistance_aware
+    }
+    lappend route_options -allow_congestion
+}
 global_route -start_incremental
 
 # Global-route parasitics put long spine nets at about half the slew
 # that extraction gives them, so slew is repaired again here.
 # Without wire RC the repair can only resize, which left the top's long
 # select nets at 0.41 ns. The bank signs off with resizing alone.
-if {![info exists eco_wire_repair]} {
-    set eco_wire_repair 0
-}
 if {$eco_wire_repair} {
     set_flow_rc
 }
@@ -125,7 +147,7 @@ dict for {name net} $touched {
 }
 puts $report [format "%-28s %d" cells_added_or_resized [expr {[llength $added] - [llength $stuck]}]]
 puts $report [format "%-28s %d" nets_rerouted [dict size $touched]]
-global_route -end_incremental
+global_route -end_incremental {*}$route_options
 
 # A detailed route of an unchanged layout can stop on a pin without an
 # access point (DRT-1231), so it runs only when buffers were added. The
