@@ -38,8 +38,8 @@ R2   The pair cost measured at the    serious  The pair cost is (D_2 - D_3) /   
      and 13.5 over 128, not 18.
 R3   The peak power of the            serious  Peak power per instance, with    peak_power.tcl,
      requirement never occurs in a             the exchange at full activity,   peak_ir.tcl (run
-     run, because an address round             now held to its limits as in     011 record)
-     moves only two beats a bank               S4.
+     run, because an address round             now held to its limits as in     012, 1.833% and
+     moves only two beats a bank               S4.                              2.291%)
      through the exchange.
 R4   The sizing rule could choose     serious  The goal is re-issued at 36      first synthesis
      one multiplier against the rate           cycles if one multiplier is      record in the run
@@ -70,14 +70,14 @@ R8   ``rst_n`` alone in the middle    serious  The trace source and the         
      step with their partners.                 with ``rst_n``. ``trace_tlast``
                                                off the 256th beat is a framing
                                                error.
-R9   One feed point a bump left the   serious  Feed points along the M9         top IR run (not
-     top's drop at about 3.5%                  straps under each bump's pad,    built yet)
+R9   One feed point a bump left the   serious  Feed points along the M9         top IR run (run
+     top's drop at about 3.5%                  straps under each bump's pad,    012, 1.30% on VDD)
      against its 1.9% share.                   M8 and M9 sized over the SRAM
                                                rows first, limit split 2.1%
                                                top and 0.3% bank.
 R10  A 30 um spine had about 1,027    serious  60 um spine, M6 bands over the   top global route
      tracks for about 2,030 wires.             bank rows, height from the       with no overflow
-                                               congestion map.                  (not built yet)
+                                               congestion map.                  (run 012)
 R11  A value that is not canonical    minor    Values and challenge limbs of p  errors
      gave a wrong result with no               or more, and nonzero reserved
      error (a read value of                    bits, are input errors.

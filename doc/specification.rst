@@ -461,7 +461,8 @@ At the peak workload's power, the drop of run 010 read 2.185% at 1.0 times
 the resistance of M8 and M9 halved in the solve it fell by 3.2 of 15.3 mV,
 more than with M7 (1.3 mV) or M5 and M6 (1.7 mV) halved, so the M8 and M9
 pairs were doubled to six a bump pitch. The same layout with that grid read
-1.676% at 1.0 times and 2.095% at 1.25 times (estimate).
+1.676% at 1.0 times and 2.095% at 1.25 times (estimate). The top rebuilt
+with it (run 012) read 1.833% and 2.291% (estimate).
 
 10.3 Limit
 ----------

@@ -28,7 +28,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 009 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 010 top   sign-off      -53.9 ps  -2.49 ns  +11.1 ps 0        12  5,197 um2
 011 top   global route  +5.5 ps   -         +11.9 ps 11       -   5,237 um2
-012 top   global route  +11.7 ps  0         +14.3 ps 0        -   5,350 um2
+012 top   sign-off      -165.9 ps -10.37 ns +4.1 ps  0        0   5,288 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -50,8 +50,9 @@ The records are:
   by overflow at global route; run 010's peak drop and flat slew measured,
   and the denser M8 and M9 grid, the slew limit and the route settings
   that follow from them.
-- 012_top_grid_and_slew.rst: the top rebuilt with those changes, to global
-  route with no overflow.
+- 012_top_grid_and_slew.rst: the top rebuilt with those changes, routed
+  clean, and its sign-off run, in which the routed repair's new nets on M2
+  and M3 miss setup and slew.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, which the sign-off command writes with ``--record``.

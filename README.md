@@ -17,22 +17,20 @@ the pins on the south edge.
 
 The design is **not signed off** as a whole. The bank partition is signed
 off: `signoff run signoff/mcs_bank.toml` passes every check (run 009), with
-its exchange ports at the budgets of the specification. The top's sign-off
-run (run 010) passed 24 checks, among them clocks, routing, LVS, power and
-the static drop, and failed on five: setup on the exchange (-53.9 ps),
-slew on the exchange select nets, a scan chain that ends on a
-synchronizer's first stage, 12 DRC markers on the clock trunk's width, and
-the missing record row. Each stands in `signoff/pending` with the flow
-change that addresses it. The rebuild with those changes (run 011) stopped
-at global route on 11 edges over capacity in the spine. The top's peak
-drop, measured on run 010 once the peak-power script's fault was fixed,
-misses its limit (2.185% against 2.1%). The M8 and M9 grid is doubled for
-it, the top's SDC now holds the nets into the banks to the slew limit, and
-the top's global route lends the upper layers more tracks. The rebuild
-with these changes (run 012) reached global route with no overflow, setup
-slack +11.7 ps and hold slack +14.3 ps; its routing and sign-off run are
-still to come. Both levels are built from RTL to GDS
-by `make signoff`, which has not yet been run whole from a clean checkout.
+its exchange ports at the budgets of the specification. The top was
+rebuilt for the misses of run 010 with a denser M8 and M9 grid, the slew
+limit on the whole design and its own global-route settings (run 012).
+Its sign-off run passed 24 checks, among them clocks, LVS, hold in every
+mode and corner, and the static drop, and its peak drop now meets the
+limit (1.833% at 1.0 times, 2.291% at 1.25 times). The crossings, DRC and record checks
+failed only on run 010's pending rows, which nothing failed under any more
+and which are now removed. Two misses stay open in `signoff/pending`:
+setup on the exchange between the corner banks (-165.9 ps) and slew at the
+far ends of long exchange nets (138 pins at SS). Both come from the routed repair, whose new nets were routed on M2
+and M3 with the router's default settings. The repair now routes them with
+the global-route stage's settings, which has not been run yet. Both levels
+are built from RTL to GDS by `make signoff`, which has not yet been run
+whole from a clean checkout.
 RTL freeze is declared at commit 0a0b2b9: later RTL changes need a reason
 from a report, a review or a failing test.
 
@@ -43,7 +41,7 @@ figure rests on the typical-only SRAM views and is an estimate.
 |---|---|---|---|
 | Pair cost | 18 cycles (goal), 36 accepted | 36 cycles (`MULTIPLIERS` = 1) | bench workload, run 007 |
 | Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 009 |
-| Top cells | about 16,000 | 26,863 synthesized, 39,438 routed | run 010 |
+| Top cells | about 16,000 | 26,863 synthesized, 40,663 routed | run 012 |
 | Bank setup slack, every mode and corner | 0 | +10.2 ps | run 009, sign-off |
 | Bank hold slack, every mode and corner | 0 | +10.3 ps | run 009, sign-off |
 | Bank slew | 0.32 ns | 0.292 ns | run 009, sign-off |
@@ -52,48 +50,39 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Bank static drop, window | 0.3% | 0.218% | run 009, sign-off |
 | Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | run 009, `peak_ir.tcl` |
 | Bank power, workload window | | 34.1 mW at TT | run 009, sign-off |
-| Top insertion to bank pins | 225 ps (plan) | 208.7 to 217.8 ps | run 010, `flat_timing.tcl` |
-| Insertion to any register | at most 595 ps | 330.6 to 462.0 ps at SS | run 010, `flat_timing.tcl` |
-| Top setup slack, every mode and corner | 0 | -53.9 ps (exchange, func SS); flat -144.0 ps (trace broadcast, 1016 ps slew at the bank pins) | run 010, sign-off and `flat_timing.tcl` |
-| Top hold slack, every mode and corner | 0 | +11.1 ps; flat -4.6 ps (scan enable, shift FF) | run 010, sign-off and `flat_timing.tcl` |
-| Top slew | 0.32 ns | 0.4075 ns on 359 pins; flat, 1,125 bank input pins up to 1.051 ns, which the bank's view held to no limit | run 010, sign-off and `flat_timing.tcl` session (run 011 record) |
-| Top static drop, window | 2.1% | 1.71% on VDD, 1.68% on VSS at 287 mW | run 010, sign-off |
-| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 2.185% and 2.732% on VSS; 1.676% and 2.095% with the grid of six M8 and M9 pairs a bump pitch | run 010 and its re-gridded copy (run 011 record), `peak_ir.tcl` |
-| Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 010, `check_layout.tcl` |
-| Top routing | M1 to M7, no fault | 0 router violations, LVS clean, 12 DRC markers on the trunk's width | run 010, sign-off |
-| SLVT share | at most 32% | 5.7% bank, 4.6% top | runs 009 and 010, `check_layout.tcl` |
-| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; one top chain ends on a synchronizer's first stage | runs 009 and 010, `scan_shift.py` and sign-off |
-| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 010, `reset_x.py` |
+| Top insertion to bank pins | 225 ps (plan) | 211.8 to 218.1 ps | run 012, `flat_timing.tcl` |
+| Insertion to any register | at most 595 ps | 292.7 to 455.7 ps at SS | run 012, `flat_timing.tcl` |
+| Top setup slack, every mode and corner | 0 | -165.9 ps (exchange, func SS, 197 endpoints); flat -183.5 ps (exchange) and -41.2 ps (trace input) | run 012, sign-off and `flat_timing.tcl` |
+| Top hold slack, every mode and corner | 0 | +4.1 ps; flat -4.8 ps (trace input, FF) | run 012, sign-off and `flat_timing.tcl` |
+| Top slew | 0.32 ns | 0.5537 ns on 138 pins at SS, one of them a bank input (0.3217 ns) | run 012, sign-off |
+| Top static drop, window | 2.1% | 1.30% on VDD, 1.18% on VSS at 287 mW | run 012, sign-off |
+| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.833% and 2.291% | run 012, `peak_ir.tcl` |
+| Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 012, `check_layout.tcl` |
+| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 012, sign-off |
+| SLVT share | at most 32% | 5.7% bank, 5.0% top | runs 009 and 012, `check_layout.tcl` |
+| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | runs 009 and 012, `scan_shift.py` and sign-off |
+| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 012, `reset_x.py` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | run 005, sign-off |
 | Mutants | 85% and 70% | top's draw 86.7% and 85%, bank's 96.7% and 85% | CI, `mutants` check |
 
 Open items:
 
-- The top's sign-off misses of run 010 are listed in `signoff/pending`:
-  setup on the exchange (-53.9 ps), slew on the exchange select nets
-  (0.4075 ns), the scan chain of `pclk` ending on a synchronizer's first
-  stage, 12 DRC markers where the clock trunk's M6 and M7 width is an even
-  multiple of the minimum, and the record row. The routed repair now
-  buffers long wires and repairs setup on the extracted top, the trunk
-  takes a legal width and the stitching keeps first stages off a chain's
-  end. None of these has been judged on a routed top yet, and the top needs
-  a rebuild from placement.
-- Run 011, the top rebuilt with those changes, stopped at its first global
-  route with 11 edges over capacity in the spine after 30 rounds. The top's
-  global route now lends M4 to M7 more tracks and lets the first route
-  through after 10 rounds, as the second already was; in run 012 it ended
-  with no overflow.
-- Flat timing through both levels misses setup by 144 ps on the trace
-  broadcast (run 010). The nets into the banks reached their pins at up to
-  1.051 ns, which the bank's Liberty view holds to no limit, so neither the
-  flow nor the sign-off run saw it; the view's setup value does not carry
-  the slew's cost, so the sign-off run's path meets setup. The top's SDC now
-  sets the 320 ps limit on the whole design (run 012, not yet routed).
-  Flat hold misses
-  by up to 4.6 ps at the trace and scan enable inputs at FF.
-- The top's peak drop misses its limit on run 010 (2.185% at 1.0x, 2.732%
-  at 1.25x). With six M8 and M9 pairs a bump pitch, a copy of run 010 read
-  1.676% and 2.095% (estimate); run 012 carries the grid, not yet routed.
+- The top's sign-off misses of run 012 are listed in `signoff/pending`:
+  setup on the exchange between the corner banks (-165.9 ps, 197
+  endpoints) and slew at 138 pins (0.5537 ns at SS). The routed repair
+  split long exchange nets with small buffers sized for estimated wires,
+  and its incremental route, run without the top's route settings, laid
+  the new nets on M2 and M3 (run 012 record). The repair now routes them
+  with the global-route stage's layer settings and resistance-aware
+  routing. This is not yet run, and a second repair round on the
+  extraction of the first is not yet written.
+- Flat timing through both levels (run 012) misses setup by 183.5 ps on
+  the exchange and by 41.2 ps at a trace input, and hold by 4.8 ps at a
+  trace input at FF. The trace registers are clocked 32 ps before the
+  mean arrival of both levels at SS and 44 ps after it at FF, against the
+  top's own mean, which the flow and the sign-off run use. The trace
+  broadcast's flat miss of run 010 (-144.0 ps) is down to -6.0 ps with
+  the slew limit on the whole design.
 - `make signoff` has not been run whole from a clean checkout; the table's
   figures come from the runs named in it.
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
