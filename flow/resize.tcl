@@ -50,8 +50,12 @@ repair_slew_limit
 
 set report [open $reports/5_5_resize.txt [expr {$pass == 1 ? "w" : "a"}]]
 puts $report "pass $pass, on $input and its extraction"
-# Each line names its step; the pass's worst slacks are returned.
+# Each line names its step; the pass's worst slacks are returned. After
+# the sizing, incremental timing read a worst setup slack of -987.6 ps at
+# SS where a full report gave +17.4 ps (run 015), so each summary, and
+# each round of the slew repair, starts from a full update.
 proc slack_lines {label} {
+    sta::network_changed
     set worst {}
     foreach corner $::flow_corners {
         set scene [sta::find_scene $corner]
@@ -243,6 +247,7 @@ set left {}
 set widest {}
 set long {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
+    sta::network_changed
     set pins [lsort -unique [concat [slew_violators] [view_violators]]]
     set widest {}
     set long {}
