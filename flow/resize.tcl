@@ -55,7 +55,7 @@ puts $report "pass $pass, on $input and its extraction"
 # SS where a full report gave +17.4 ps (run 015), so each summary, and
 # each round of the slew repair, starts from a full update.
 proc slack_lines {label} {
-    sta::network_changed
+    sta::delays_invalid
     set worst {}
     foreach corner $::flow_corners {
         set scene [sta::find_scene $corner]
@@ -247,7 +247,7 @@ set left {}
 set widest {}
 set long {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    sta::network_changed
+    sta::delays_invalid
     set pins [lsort -unique [concat [slew_violators] [view_violators]]]
     set widest {}
     set long {}
