@@ -148,15 +148,84 @@ of 297.3 to 456.7 ps. The exchange now misses by at most 14.1 ps
 broadcast to ``u_bank3`` (``trc_data[28]``), unchanged from run 013. The
 other modes and corners were not run.
 
-4. Not met or not checked
+4. Top sign-off
+===============
+
+The top's sign-off run (``signoff run signoff/mcs_top.toml -j 12
+--record``, from ``make -j2 signoff THREADS=12``) was first cut off by the
+end of a session, after its power check. It was run again whole on the
+same database, with the pending setup row removed, since that run had
+found nothing failing under it; commit a88aaa1 changes nothing else.
+The bank's sign-off passed again in that
+command (434 s). The top's run ended in 3,097 s:
+
+::
+
+    PASS  lock size design equiv structure bench coverage gatesim rtl
+          placement mutants grid lvs macros crossings parasitics slack
+          corners drc power ir clocks constrained exceptions sdc routing
+          levels
+    OPEN  electrical  slew/func/SS: 4 pins over; worst place27314/A
+          0.3463 ns (at most 0.32), place25232/A 0.33 ns; 1 pin at TT
+          (0.3374 ns) and FF (0.3341 ns); the same in shift
+    OPEN  goals       bench_pair_cycles: 36 (at most 18)
+    N/A   frozen antenna rebuilt faults record
+    figures: setup_slack_ns=0.001684 hold_slack_ns=0.010051
+             power_mw=287.36 wire_length_um=1.3787e+06
+             cell_area_um2=5296.1
+    SIGNOFF OPEN mcs_top (not signed off): 27 passed; open: electrical,
+    goals
+
+Setup is met in every mode and corner, worst +1.7 ps at SS on
+``u_bank3/xo_data[28]`` to ``u_bank0/xi_data[28]`` (run 013: -147.2 ps on
+168 endpoints). Hold is met, worst +10.1 ps at FF. The static drop is
+1.31% on VDD and 1.18% on VSS. Slew misses at four load pins, none of
+which the second repair had found over its limit: their nets were routed
+again by that repair, since a cell on each changed its size, and came
+back with more resistance than the wires they were judged on (the net of
+``place27314/A``: 5,117 ohm in the first repair's extraction, 6,983 ohm
+in the final one, with the driver's own slew at 40 ps and the load's at
+346 ps). Run 015 takes this up.
+
+.. image:: 014_top_final.png
+   :width: 600
+
+The final layout above is drawn with the M8 and M9 supply grid over the
+banks. The project's own checks ran after the command:
+
+=================== ========================================================
+Check               Result
+=================== ========================================================
+scan_shift.py       pass: bank 16 chains, 3,542 flops; top 140 chains,
+                    31,582 flops, 330 cycles
+reset_x.py          pass: 3 bank and 30 top control outputs known
+flat_timing.tcl     func SS: setup -15.9 ps (TNS -163.7 ps), hold
+                    +22.6 ps; func FF: setup +167.2 ps, hold +6.1 ps;
+                    shift SS and FF met (hold +19.6 ps and +5.9 ps);
+                    insertion 297.3 to 456.7 ps at SS
+check_layout.tcl    pass: bank 10 checks, top 18 checks
+bump_map.py         pass: 96 bumps, 240 VDD and 240 VSS sources on M9
+peak_power.tcl      pass on both levels
+peak_ir.tcl         pass: bank 0.218% and 0.272%; top 1.904% at 1.0x
+                    (limit 2.10%) and 2.379% at 1.25x (limit 2.625%)
+=================== ========================================================
+
+The flat hold miss of run 013 at FF (``trace_tdata[92]``, -5.4 ps) is
+gone. In flat timing at SS the trace broadcast into ``u_bank3`` misses by
+15.9 ps, where the top's sign-off with the bank's timing view gives
++29.6 ps: the view holds one setup value a pin, taken behind the BUFx4
+that the bank's constraints drive its inputs with, and the top drives
+``trc_data[28]`` at 188 ps of slew, which slows the bank's first cells.
+On the exchange flat timing reads 15.8 ps worse than the view
+(-14.1 ps against +1.7 ps).
+
+5. Not met or not checked
 =========================
 
-- The top's sign-off run, its own checks and flat timing other than
-  ``func`` at SS had not ended at the time of this record. The figures of
-  the second repair are its own, on the extraction of the first repair
-  with the new split nets estimated, and are not sign-off figures.
+- Slew at four load pins at SS (one at TT and FF), in ``signoff/pending``.
 - Flat timing in ``func`` at SS misses setup by 15.9 ps, on the trace
   broadcast and on the exchange.
+- The pair-cost goal (36 cycles against 18), in ``signoff/pending``.
 - ``make signoff`` was not run in one piece: it was stopped after the
   bank and resumed by stage, so that the top's detailed route could run
   at 14 threads. The top's stages from the second repair on ran from

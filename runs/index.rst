@@ -31,7 +31,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 012 top   sign-off      -165.9 ps -10.37 ns +4.1 ps  0        0   5,288 um2
 013 top   sign-off      -147.2 ps -6.24 ns  met      -        -   -
 014 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
-014 top   routed repair -147.2 ps -         -7.1 ps  0        0   -
+014 top   sign-off      +1.7 ps   0         +10.1 ps 0        0   5,296 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -60,8 +60,9 @@ The records are:
   settings, a sign-off run cut off before its end, and the second repair
   on the extraction of the first.
 - 014_release_build.rst: both levels rebuilt from a clean checkout, the
-  bank signed off again, and the first whole run of the top's second
-  routed repair.
+  bank signed off again, the first whole run of the top's second routed
+  repair, and the top's sign-off run on it: setup met, slew over at four
+  pins.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, which the sign-off command writes with ``--record``.

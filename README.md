@@ -19,19 +19,16 @@ The design is **not signed off** as a whole. The bank partition is signed
 off: `signoff run signoff/mcs_bank.toml` passes every check, with its
 exchange ports at the budgets of the specification (run 009), and a
 rebuild from a clean checkout repeats every one of its figures and passes
-again (run 014). The top's last complete layout (run 013, whose sign-off
-run was cut off before its end) misses two checks, which stand in
-`signoff/pending`: setup on the exchange between the corner banks
-(-147.2 ps) and slew at the far ends of long exchange nets (98 pins at SS).
-Both come from the routed repair, which sizes its split buffers for
-estimated wires. A second routed repair now sizes the drivers on the
-extraction of the first and splits the nets that the widest driver cannot
-bring under the slew limit (`flow/resize.tcl`). In the top's rebuild from
-the clean checkout (run 014), which repeats runs 012 and 013 up to the
-first repair, it took setup at SS from -147.2 ps to +17.4 ps and the slew
-violators from 143 pins to none by its own figures. Its route, the final
-stage and the sign-off run on its result had not ended when this status
-was written.
+again (run 014). The top, rebuilt from the same checkout (run 014), meets
+setup and hold in every mode and corner in its sign-off run, and passes
+every check but two, which stand in `signoff/pending`: slew at four load
+pins at SS (worst 0.3463 ns against 0.32 ns), and the pair-cost goal,
+which the requirements accept at 36 cycles. Flat timing through both
+levels misses setup in `func` at SS by 15.9 ps, where the bank's timing
+view is read at a sharper input edge than the top gives it. The second
+routed repair (`flow/resize.tcl`), which took the top's setup at SS from
+-147.2 ps to +1.7 ps in run 014, now runs in passes on the extraction of
+the pass before, to catch the wires that its own reroute makes slower.
 RTL freeze is declared at commit 0a0b2b9: later RTL changes need a reason
 from a report, a review or a failing test.
 
@@ -51,15 +48,15 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Bank static drop, window | 0.3% | 0.218% | run 009, sign-off |
 | Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | runs 009 and 014, `peak_ir.tcl` |
 | Bank power, workload window | | 34.1 mW at TT | run 009, sign-off |
-| Top insertion to bank pins | 225 ps (plan) | 211.8 to 218.1 ps | run 012, `flat_timing.tcl` |
-| Insertion to any register | at most 595 ps | 297.3 to 456.4 ps at SS | run 013, `flat_timing.tcl` |
-| Top setup slack, every mode and corner | 0 | -147.2 ps (exchange, func SS, 168 endpoints, run 013); flat -15.9 ps (trace broadcast) and -14.1 ps (exchange, run 014) | sign-off and `flat_timing.tcl` |
-| Top hold slack, every mode and corner | 0 | +4.1 ps (run 012); flat -5.4 ps (trace input, FF, run 013) | sign-off and `flat_timing.tcl` |
-| Top slew | 0.32 ns | 0.4294 ns on 98 pins at SS | run 013, sign-off |
-| Top static drop, window | 2.1% | 1.30% on VDD, 1.18% on VSS at 287 mW | run 012, sign-off |
-| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.833% and 2.291% | run 012, `peak_ir.tcl` |
+| Top insertion to bank pins | 225 ps (plan) | 212.0 to 218.7 ps at SS | run 014, `flat_timing.tcl` |
+| Insertion to any register | at most 595 ps | 297.3 to 456.7 ps at SS | run 014, `flat_timing.tcl` |
+| Top setup slack, every mode and corner | 0 | +1.7 ps (exchange, func SS); flat -15.9 ps (trace broadcast, func SS) and -14.1 ps (exchange) | run 014, sign-off and `flat_timing.tcl` |
+| Top hold slack, every mode and corner | 0 | +10.1 ps (FF); flat +5.9 ps (shift FF) | run 014, sign-off and `flat_timing.tcl` |
+| Top slew | 0.32 ns | 0.3463 ns on 4 pins at SS | run 014, sign-off |
+| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 014, sign-off |
+| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.904% and 2.379% | run 014, `peak_ir.tcl` |
 | Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 012, `check_layout.tcl` |
-| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 012, sign-off |
+| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 014, sign-off |
 | SLVT share | at most 32% | 5.7% bank, 5.0% top | runs 009 and 012, `check_layout.tcl` |
 | Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | runs 009 and 012, `scan_shift.py` and sign-off |
 | Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 012, `reset_x.py` |
@@ -68,24 +65,19 @@ figure rests on the typical-only SRAM views and is an estimate.
 
 Open items:
 
-- The top's sign-off misses of run 013 are listed in `signoff/pending`:
-  setup on the exchange between the corner banks (-147.2 ps, 168
-  endpoints) and slew at 98 pins (0.4294 ns at SS). The routed repair now
-  routes its new nets on the upper layers (run 013 record), but it still
-  sizes them for estimated wires. The second repair on the extraction of
-  the first has met both by its own figures (run 014), which are not yet
-  confirmed by an extraction of its routed result or by a sign-off run.
-- Run 013's sign-off run was cut off before its end, so its DRC, LVS, IR,
-  clocks, crossings and record checks were not seen. Run 012 passed them.
+- Slew at four load pins of the top at SS, one at TT and FF (run 014,
+  `signoff/pending`). Their nets were routed again by the second routed
+  repair and came back with more resistance than the wires it had judged
+  them on.
 - Flat timing through both levels in `func` at SS misses setup by 15.9 ps
   at a bank input of the trace broadcast and by 14.1 ps on the exchange
-  after the second repair (run 014; run 013: -161.2 ps on the exchange),
-  and hold by 5.4 ps at a trace input at FF (run 013). The trace registers are clocked
-  before the mean arrival of both levels at SS and after it at FF,
-  against the top's own mean, which the flow and the sign-off run use.
+  (run 014). The bank's timing view holds one setup value a pin, taken
+  behind a BUFx4 driver; the top drives some bank inputs at up to 188 ps of
+  slew. `func` at FF and `shift` at SS and FF are met.
 - `make signoff` has not been run in one piece from a clean checkout. Run
-  014 rebuilt the bank by it and signed the bank off, and resumed the top
-  by stage. The table's figures come from the runs named in it.
+  014 rebuilt both levels by it, stopped and resumed by stage to set the
+  thread count of the top's detailed route. The table's figures come from
+  the runs named in it.
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
   one multiplier a bank, which the requirements accept at 36 cycles, and the
   goal is to be re-issued at 36 (`signoff/pending`, run 001).
