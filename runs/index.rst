@@ -32,6 +32,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 013 top   sign-off      -147.2 ps -6.24 ns  met      -        -   -
 014 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 014 top   sign-off      +1.7 ps   0         +10.1 ps 0        0   5,296 um2
+015 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -63,6 +64,10 @@ The records are:
   bank signed off again, the first whole run of the top's second routed
   repair, and the top's sign-off run on it: setup met, slew over at four
   pins.
+- 015_top_resize_passes.rst: the second routed repair in passes, each on
+  the extraction of the one before; the top's sign-off run passes every
+  check but the pair-cost goal, and flat timing misses by 6.3 ps on the
+  exchange.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, which the sign-off command writes with ``--record``.
