@@ -7,6 +7,7 @@ PYTHON   ?= python3
 
 STAGE    := flow/stage.sh
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+STA      := sta -no_splash -threads $(THREADS) -exit
 YOSYS    := yosys
 
 # RTL file lists come from the design descriptions
@@ -148,7 +149,7 @@ top_sdc      := constraints/mcs_top_func.sdc constraints/mcs_top_shift.sdc const
 bank_views   := $(BANK)/mcs_bank.lef $(BANK)/mcs_bank_ss.lib $(BANK)/mcs_bank_tt.lib $(BANK)/mcs_bank_ff.lib \
                 $(BANK)/mcs_bank_clock.txt
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-droute top-fill top-eco top-resize top-final top-views top-route-image \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-droute top-fill top-eco top-resize top-flavour top-final top-views top-route-image \
         top-image top-checks top
 
 # The bank is a black box here; its LEF and timing model stand in for it
@@ -217,11 +218,20 @@ top-resize: top-eco
 	    "$(TOP)/5_5_resize.odb" "" \
 	    env $(top_env) flow/resize.sh $(OPENROAD)
 
-top-final: top-resize bank-final
+# Threshold-flavour repair, chosen by flat timing: top cells on paths that
+# the bank's views judge too well are swapped to a faster flavour of the
+# same footprint, so no wire changes
+top-flavour: top-resize bank-final
+	@$(STAGE) $(TOP)/.stamps/5_6_flavour $(TOP)/logs/5_6_flavour.log \
+	    "flow/flavour.sh flow/flavour.tcl flow/flavour_paths.tcl scripts/flat_design.tcl flow/extract.tcl $(top_scripts) $(top_sdc) $(TOP)/5_5_resize.odb $(bank_views) $(BANK)/6_final.v $(BANK)/6_final.spef" \
+	    "$(TOP)/5_6_flavour.odb" "" \
+	    env $(top_env) BANK_DIR=$(BANK) STA="$(STA)" flow/flavour.sh $(OPENROAD)
+
+top-final: top-flavour bank-final
 	@$(STAGE) $(TOP)/.stamps/6_final $(TOP)/logs/6_final.log \
-	    "flow/final.tcl $(top_scripts) $(top_sdc) $(TOP)/5_5_resize.odb $(bank_views)" \
-	    "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" "FINAL_SOURCE=5_5_resize" \
-	    env $(top_env) FINAL_SOURCE=5_5_resize $(OPENROAD) flow/final.tcl
+	    "flow/final.tcl $(top_scripts) $(top_sdc) $(TOP)/5_6_flavour.odb $(bank_views)" \
+	    "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" "FINAL_SOURCE=5_6_flavour" \
+	    env $(top_env) FINAL_SOURCE=5_6_flavour $(OPENROAD) flow/final.tcl
 	@$(STAGE) $(TOP)/.stamps/6_final_gds $(TOP)/logs/6_final_gds.log \
 	    "flow/gds.sh $(TOP)/6_final.def $(BANK)/6_final.gds $(BANK)/mcs_bank.lef" "$(TOP)/6_final.gds" "" \
 	    env BLOCK_LEFS=$(BANK)/mcs_bank.lef flow/gds.sh mcs_top $(TOP) $(BANK)/6_final.gds
