@@ -33,6 +33,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 014 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 014 top   sign-off      +1.7 ps   0         +10.1 ps 0        0   5,296 um2
 015 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
+016 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -68,6 +69,9 @@ The records are:
   the extraction of the one before; the top's sign-off run passes every
   check but the pair-cost goal, and flat timing misses by 6.3 ps on the
   exchange.
+- 016_top_flavour.rst: the threshold-flavour repair chosen by flat
+  timing (255 top cells to SLVT); the top's sign-off run passes every check
+  but the pair-cost goal, and every own check passes, flat timing too.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each level, which the sign-off command writes with ``--record``.

@@ -27,7 +27,7 @@ mcs_top,exceptions,14
 mcs_top,hold_slack_ns,0.010349
 mcs_top,max_delays_ns,10.9434
 mcs_top,period_ns,0.9434
-mcs_top,power_mw,287.36
+mcs_top,power_mw,287.368
 mcs_top,setup_slack_ns,0.002086
 mcs_top,synth_cells,26863
 mcs_top,timed_endpoints,21380

@@ -21,12 +21,14 @@ the goal stands in `signoff/pending` to be re-issued at 36. Every other
 check of the sign-off command passes at both levels. The bank partition is
 signed off: `signoff run signoff/mcs_bank.toml` passes every check (run
 009), and a rebuild from a clean checkout repeats every one of its figures
-(run 014). The top's sign-off run on run 015 passes 28 checks and is open
+(run 014). The top's sign-off run on run 016 passes 28 checks and is open
 on the goal alone: setup, hold and slew are met in every mode and corner
 (setup +2.1 ps at SS, hold +10.3 ps at FF, slew at most 0.312 ns), and DRC,
-LVS, the grid and static drop pass. Flat timing through both levels still
-misses setup in `func` at SS by 6.3 ps on two exchange endpoints, where
-the bank's timing view reads 15.8 ps more slack than the flat netlist.
+LVS, the grid and static drop pass. Flat timing through both levels meets
+setup and hold in both modes at SS and FF (run 016: +10.1 ps of setup in
+`func` at SS), after a threshold-flavour repair chosen by flat timing. Every
+own check passes on run 016, but `make signoff` has not yet been run in one
+piece from a clean checkout.
 RTL freeze is declared at commit 0a0b2b9: later RTL changes need a reason
 from a report, a review or a failing test.
 
@@ -37,7 +39,7 @@ figure rests on the typical-only SRAM views and is an estimate.
 |---|---|---|---|
 | Pair cost | 18 cycles (goal), 36 accepted | 36 cycles (`MULTIPLIERS` = 1) | bench workload, run 007 |
 | Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 009 |
-| Top cells | about 16,000 | 26,863 synthesized, 40,678 routed | run 015 |
+| Top cells | about 16,000 | 26,863 synthesized, 40,678 routed | run 016 |
 | Bank setup slack, every mode and corner | 0 | +10.2 ps | runs 009 and 014, sign-off |
 | Bank hold slack, every mode and corner | 0 | +10.3 ps | runs 009 and 014, sign-off |
 | Bank slew | 0.32 ns | 0.292 ns | run 009, sign-off |
@@ -46,38 +48,33 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Bank static drop, window | 0.3% | 0.218% | run 009, sign-off |
 | Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | runs 009 and 014, `peak_ir.tcl` |
 | Bank power, workload window | | 34.1 mW at TT | run 009, sign-off |
-| Top insertion to bank pins | 225 ps (plan) | 211.6 to 218.7 ps at SS | run 015, `flat_timing.tcl` |
-| Insertion to any register | at most 595 ps | 297.3 to 456.7 ps at SS | run 015, `flat_timing.tcl` |
-| Top setup slack, every mode and corner | 0 | +2.1 ps (func SS); flat -6.3 ps (exchange, func SS, 2 endpoints) | run 015, sign-off and `flat_timing.tcl` |
-| Top hold slack, every mode and corner | 0 | +10.3 ps (FF); flat +6.3 ps (shift FF) | run 015, sign-off and `flat_timing.tcl` |
-| Top slew | 0.32 ns | 0.312 ns at SS, no pin over | run 015, sign-off |
-| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 015, sign-off |
-| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.883% and 2.353% | run 015, `peak_ir.tcl` |
+| Top insertion to bank pins | 225 ps (plan) | 211.6 to 218.7 ps at SS | run 016, `flat_timing.tcl` |
+| Insertion to any register | at most 595 ps | 297.3 to 456.7 ps at SS | run 016, `flat_timing.tcl` |
+| Top setup slack, every mode and corner | 0 | +2.1 ps (func SS); flat +10.1 ps (func SS) | run 016, sign-off and `flat_timing.tcl` |
+| Top hold slack, every mode and corner | 0 | +10.3 ps (FF); flat +6.3 ps (shift FF) | run 016, sign-off and `flat_timing.tcl` |
+| Top slew | 0.32 ns | 0.312 ns at SS, no pin over | run 016, sign-off |
+| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 016, sign-off |
+| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.893% and 2.367% | run 016, `peak_ir.tcl` |
 | Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 012, `check_layout.tcl` |
-| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 015, sign-off |
-| SLVT share | at most 32% | 5.7% bank, 5.9% top | runs 009 and 015, `check_layout.tcl` |
-| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | runs 009 and 015, `scan_shift.py` and sign-off |
-| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 015, `reset_x.py` |
+| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 016, sign-off |
+| SLVT share | at most 32% | 5.7% bank, 6.5% top | runs 009 and 016, `check_layout.tcl` |
+| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | runs 009 and 016, `scan_shift.py` and sign-off |
+| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 016, `reset_x.py` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | run 005, sign-off |
 | Mutants | 85% and 70% | top's draw 86.7% and 85%, bank's 96.7% and 85% | CI, `mutants` check |
 
 Open items:
 
-- Flat timing through both levels in `func` at SS misses setup by 6.3 ps
-  on two exchange endpoints (`u_bank3/xo_data[28]` to `u_bank0`, run 015;
-  run 014: -15.9 ps on the trace broadcast and -14.1 ps on the exchange).
-  The bank's timing view reads the exchange 15.8 ps better than the flat
-  netlist; the cause of that difference on the exchange has not been
-  traced. (On the trace broadcast it was the input slew: the view holds one
-  setup value a pin, taken behind a BUFx4 driver.) The second routed
-  repair sizes setup to +20 ps on an extraction, and its own reroute takes
-  back 10 to 21 ps of that (run 015 record). `func` at FF and `shift` at
-  SS and FF are met.
 - `make signoff` has not been run in one piece from a clean checkout. Run
   014 rebuilt both levels by it, stopped and resumed by stage to set the
   thread count of the top's detailed route; run 015 reran the top from its
-  second routed repair on run 014's earlier stages. The table's figures
-  come from the runs named in it.
+  second routed repair on run 014's earlier stages, and run 016 from its
+  threshold-flavour repair on run 015. A rebuild of both levels from a
+  clean checkout of commit 92f1c97 has been started; its bank repeats run
+  014's bank (same netlist, views and LEF). The table's figures come from
+  the runs named in it.
+- The threshold-flavour repair swaps every RVT and LVT cell on a flat path
+  under +10 ps, not the fewest that would serve (255 cells, run 016).
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
   one multiplier a bank, which the requirements accept at 36 cycles, and the
   goal is to be re-issued at 36 (`signoff/pending`, run 001).
