@@ -568,6 +568,11 @@ mode, since hold does not depend on the period.
 The bank's timing views are written one corner a session, from an SDC that
 sets no driving cell on the clock port, because the top's tree drives that
 pin. The project also times both levels flat in OpenSTA, as its own check.
+The views hold one setup value a pin, which a slow edge from the top makes
+optimistic, so the top's last repair is chosen by flat timing: the top's
+combinational cells on paths under 10 ps of flat setup slack at SS take
+the SLVT flavour of the same footprint, unless that leaves a path under
+10 ps of hold at FF (run 016: 255 cells, flat setup from -6.3 to +10.1 ps).
 
 12. Scan
 ========

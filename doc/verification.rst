@@ -158,7 +158,10 @@ The bad inputs were damaged copies outside the repository, made as stated.
   edge, 1 elsewhere: xo_valid (north/west, planned south)``.
 - ``check_floorplan.tcl``: a damaged copy of a placed bank (run 003 record).
 - ``flat_timing.tcl``: run 010's routed netlists, a real miss (setup
-  -144.0 ps in ``func`` at SS; run 010 and 011 records).
+  -144.0 ps in ``func`` at SS; run 010 and 011 records). Since its loader
+  moved to ``flat_design.tcl``, the top's netlist ahead of run 016's
+  threshold-flavour repair, a real miss, gave ``FAIL  flat_timing func ss:
+  1 of 7 checks failed`` (setup -6.3 ps).
 - ``bump_map.py``: a copy of run 010's database whose M9 straps were lost
   when its grid was rebuilt gave ``bump_map: FAIL (1056 errors)``, its
   errors naming bumps with none of their five feed points on their own

@@ -70,6 +70,15 @@ six shift endpoints under +10 ps of hold at FF were there before the
 swaps and lie on no swapped cell. The SLVT share of the top rose from
 5.9% to 6.5%.
 
+The difference between the view and the flat netlist on run 015's worst
+exchange path was traced in part, in sta on the bank alone with its
+netlist and parasitics at SS (a trial outside the flow). The path falls
+at ``u_bank0/xi_data[28]``, which the top drives from an OR4x1 at 39.5
+ps of slew; the bank's SDC drives the pin with a BUFx4, at 16.4 ps. The
+first of the pin's two hold buffers, ``hold6562``, then takes 41.6 ps
+flat against 31.7 ps alone, 9.9 ps of the 15.8 ps. The rest lies in the
+clock's arrival at the two banks and was not split further.
+
 3. Sign-off
 ===========
 
