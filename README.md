@@ -70,9 +70,12 @@ Open items:
   thread count of the top's detailed route; run 015 reran the top from its
   second routed repair on run 014's earlier stages, and run 016 from its
   threshold-flavour repair on run 015. A rebuild of both levels from a
-  clean checkout of commit 92f1c97 has been started; its bank repeats run
-  014's bank (same netlist, views and LEF). The table's figures come from
-  the runs named in it.
+  clean checkout of commit 92f1c97, by `make signoff` resumed by stage, has
+  reached the top's second routed repair. So far it repeats the earlier
+  runs byte for byte: the bank's netlist, LEF and views, and the top's
+  databases up to its first routed repair (run 014's, on which runs 015
+  and 016 were built); SPEF files differ only in their date line. The
+  table's figures come from the runs named in it.
 - The threshold-flavour repair swaps every RVT and LVT cell on a flat path
   under +10 ps, not the fewest that would serve (255 cells, run 016).
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
