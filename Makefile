@@ -10,6 +10,17 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 STA      := sta -no_splash -threads $(THREADS) -exit
 YOSYS    := yosys
 
+# A layout stage's result can depend on its thread count, so the stages
+# that build the layouts run at pinned counts, those of the recorded
+# runs; THREADS sets the rest (checks, images, the flavour repair, the
+# final stage, the top's views and sign-off). The top's detailed routes
+# take up to 28 GB at 14 threads.
+BANK_THREADS       := 8
+TOP_PLACE_THREADS  := 9
+TOP_ROUTE_THREADS  := 14
+TOP_RESIZE_THREADS := 10
+openroad_at = openroad -no_splash -threads $(1) -exit
+
 # RTL file lists come from the design descriptions
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -31,7 +42,7 @@ bank-synth:
 	@$(STAGE) $(BANK)/.stamps/1_synth $(BANK)/logs/1_synth.log \
 	    "flow/synth.tcl designs/mcs_bank.json $(bank_rtl)" "$(BANK)/1_synth.v" \
 	    "params=$(BANK_PARAMS)" \
-	    env DESIGN=mcs_bank OUT_DIR=$(BANK) THREADS=$(THREADS) \
+	    env DESIGN=mcs_bank OUT_DIR=$(BANK) THREADS=$(BANK_THREADS) \
 	        RTL_FILES="$(bank_rtl)" PARAMS="$(BANK_PARAMS)" \
 	        $(YOSYS) -c flow/synth.tcl
 
@@ -39,56 +50,56 @@ bank-floorplan: bank-synth
 	@$(STAGE) $(BANK)/.stamps/2_floorplan $(BANK)/logs/2_floorplan.log \
 	    "flow/bank_floorplan.tcl flow/scan.tcl flow/pins.tcl $(bank_scripts) $(bank_sdc) $(BANK)/1_synth.v" \
 	    "$(BANK)/2_floorplan.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/bank_floorplan.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/bank_floorplan.tcl
 
 bank-pdn: bank-floorplan
 	@$(STAGE) $(BANK)/.stamps/3_pdn $(BANK)/logs/3_pdn.log \
 	    "flow/bank_pdn.tcl $(bank_scripts) $(bank_sdc) $(BANK)/2_floorplan.odb" \
 	    "$(BANK)/3_pdn.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/bank_pdn.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/bank_pdn.tcl
 
 bank-place: bank-pdn
 	@$(STAGE) $(BANK)/.stamps/4_place $(BANK)/logs/4_place.log \
 	    "flow/place.tcl flow/scan.tcl $(bank_scripts) $(bank_sdc) $(BANK)/3_pdn.odb" \
 	    "$(BANK)/4_place.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/place.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/place.tcl
 
 bank-cts: bank-place
 	@$(STAGE) $(BANK)/.stamps/5_cts $(BANK)/logs/5_cts.log \
 	    "flow/cts.tcl flow/mcs_bank_clock.tcl flow/scan.tcl $(bank_scripts) $(bank_sdc) $(BANK)/4_place.odb" \
 	    "$(BANK)/5_cts.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/cts.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/cts.tcl
 
 bank-groute: bank-cts
 	@$(STAGE) $(BANK)/.stamps/5_1_groute $(BANK)/logs/5_1_groute.log \
 	    "flow/groute.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_cts.odb" \
 	    "$(BANK)/5_1_groute.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/groute.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/groute.tcl
 
 bank-droute: bank-groute
 	@$(STAGE) $(BANK)/.stamps/5_2_droute $(BANK)/logs/5_2_droute.log \
 	    "flow/droute.tcl $(bank_scripts) $(BANK)/5_1_groute.odb" \
 	    "$(BANK)/5_2_droute.odb" "" \
-	    env $(bank_env) $(OPENROAD) flow/droute.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/droute.tcl
 
 bank-fill: bank-droute
 	@$(STAGE) $(BANK)/.stamps/5_3_fill $(BANK)/logs/5_3_fill.log \
 	    "flow/fill.tcl $(bank_scripts) $(BANK)/5_2_droute.odb" \
 	    "$(BANK)/5_3_fill.odb $(BANK)/5_3_fill.spef" "" \
-	    env $(bank_env) $(OPENROAD) flow/fill.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/fill.tcl
 
 # Hold repair on the routed database
 bank-eco: bank-fill
 	@$(STAGE) $(BANK)/.stamps/5_4_eco $(BANK)/logs/5_4_eco.log \
 	    "flow/eco.sh flow/eco.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_3_fill.odb $(BANK)/5_3_fill.spef" \
 	    "$(BANK)/5_4_eco.odb" "" \
-	    env $(bank_env) flow/eco.sh $(OPENROAD) flow/eco.tcl
+	    env $(bank_env) flow/eco.sh $(call openroad_at,$(BANK_THREADS)) flow/eco.tcl
 
 bank-final: bank-eco
 	@$(STAGE) $(BANK)/.stamps/6_final $(BANK)/logs/6_final.log \
 	    "flow/final.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_4_eco.odb" \
 	    "$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef" "" \
-	    env $(bank_env) $(OPENROAD) flow/final.tcl
+	    env $(bank_env) $(call openroad_at,$(BANK_THREADS)) flow/final.tcl
 	@$(STAGE) $(BANK)/.stamps/6_final_gds $(BANK)/logs/6_final_gds.log \
 	    "flow/gds.sh $(BANK)/6_final.def" "$(BANK)/6_final.gds" "" \
 	    flow/gds.sh mcs_bank $(BANK)
@@ -99,7 +110,7 @@ bank-views: bank-final
 	    $(STAGE) $(BANK)/.stamps/6_views_$$corner $(BANK)/logs/6_views_$$corner.log \
 	        "flow/views.tcl $(bank_scripts) $(bank_sdc) $(BANK)/6_final.odb $(BANK)/6_final.spef" \
 	        "$(BANK)/mcs_bank_$$corner.lib" "" \
-	        env $(bank_env) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	        env $(bank_env) VIEW_CORNER=$$corner $(call openroad_at,$(BANK_THREADS)) flow/views.tcl || exit 1; \
 	done
 
 bank-route-image: bank-final
@@ -157,7 +168,7 @@ bank_views   := $(BANK)/mcs_bank.lef $(BANK)/mcs_bank_ss.lib $(BANK)/mcs_bank_tt
 top-synth:
 	@$(STAGE) $(TOP)/.stamps/1_synth $(TOP)/logs/1_synth.log \
 	    "flow/synth.tcl design.json $(top_rtl)" "$(TOP)/1_synth.v" "blackboxes=mcs_bank" \
-	    env DESIGN=mcs_top OUT_DIR=$(TOP) THREADS=$(THREADS) BLACKBOXES=mcs_bank \
+	    env DESIGN=mcs_top OUT_DIR=$(TOP) THREADS=$(BANK_THREADS) BLACKBOXES=mcs_bank \
 	        RTL_FILES="$(top_rtl)" \
 	        $(YOSYS) -c flow/synth.tcl
 
@@ -165,50 +176,50 @@ top-floorplan: top-synth bank-views
 	@$(STAGE) $(TOP)/.stamps/2_floorplan $(TOP)/logs/2_floorplan.log \
 	    "flow/top_floorplan.tcl flow/mcs_top_groups.tcl flow/scan.tcl flow/pins.tcl $(top_scripts) $(top_sdc) $(TOP)/1_synth.v $(bank_views)" \
 	    "$(TOP)/2_floorplan.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/top_floorplan.tcl
+	    env $(top_env) $(call openroad_at,$(BANK_THREADS)) flow/top_floorplan.tcl
 
 top-pdn: top-floorplan
 	@$(STAGE) $(TOP)/.stamps/3_pdn $(TOP)/logs/3_pdn.log \
 	    "flow/top_pdn.tcl $(top_scripts) $(top_sdc) $(TOP)/2_floorplan.odb $(bank_views)" \
 	    "$(TOP)/3_pdn.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/top_pdn.tcl
+	    env $(top_env) $(call openroad_at,$(TOP_PLACE_THREADS)) flow/top_pdn.tcl
 
 top-place: top-pdn
 	@$(STAGE) $(TOP)/.stamps/4_place $(TOP)/logs/4_place.log \
 	    "flow/place.tcl flow/scan.tcl $(top_scripts) $(top_sdc) $(TOP)/3_pdn.odb $(bank_views)" \
 	    "$(TOP)/4_place.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/place.tcl
+	    env $(top_env) $(call openroad_at,$(TOP_PLACE_THREADS)) flow/place.tcl
 
 top-cts: top-place
 	@$(STAGE) $(TOP)/.stamps/5_cts $(TOP)/logs/5_cts.log \
 	    "flow/cts.tcl flow/mcs_top_clock.tcl flow/scan.tcl $(top_scripts) $(top_sdc) $(TOP)/4_place.odb $(bank_views)" \
 	    "$(TOP)/5_cts.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/cts.tcl
+	    env $(top_env) $(call openroad_at,$(TOP_PLACE_THREADS)) flow/cts.tcl
 
 top-groute: top-cts
 	@$(STAGE) $(TOP)/.stamps/5_1_groute $(TOP)/logs/5_1_groute.log \
 	    "flow/groute.tcl flow/mcs_top_route.tcl $(top_scripts) $(top_sdc) $(TOP)/5_cts.odb $(bank_views)" \
 	    "$(TOP)/5_1_groute.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/groute.tcl
+	    env $(top_env) $(call openroad_at,$(TOP_PLACE_THREADS)) flow/groute.tcl
 
 top-droute: top-groute
 	@$(STAGE) $(TOP)/.stamps/5_2_droute $(TOP)/logs/5_2_droute.log \
 	    "flow/droute.tcl $(top_scripts) $(TOP)/5_1_groute.odb $(bank_views)" \
 	    "$(TOP)/5_2_droute.odb" "" \
-	    env $(top_env) $(OPENROAD) flow/droute.tcl
+	    env $(top_env) $(call openroad_at,$(TOP_ROUTE_THREADS)) flow/droute.tcl
 
 top-fill: top-droute
 	@$(STAGE) $(TOP)/.stamps/5_3_fill $(TOP)/logs/5_3_fill.log \
 	    "flow/fill.tcl $(top_scripts) $(TOP)/5_2_droute.odb $(bank_views)" \
 	    "$(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef" "" \
-	    env $(top_env) $(OPENROAD) flow/fill.tcl
+	    env $(top_env) $(call openroad_at,$(TOP_ROUTE_THREADS)) flow/fill.tcl
 
 # Hold repair on the routed database
 top-eco: top-fill
 	@$(STAGE) $(TOP)/.stamps/5_4_eco $(TOP)/logs/5_4_eco.log \
 	    "flow/eco.sh flow/eco.tcl $(top_scripts) $(top_sdc) $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef $(bank_views)" \
 	    "$(TOP)/5_4_eco.odb" "" \
-	    env $(top_env) flow/eco.sh $(OPENROAD) flow/eco.tcl
+	    env $(top_env) flow/eco.sh $(call openroad_at,$(TOP_ROUTE_THREADS)) flow/eco.tcl
 
 # Second routed repair, on the extraction of the first: drivers sized,
 # and split only where the widest still misses slew
@@ -216,7 +227,7 @@ top-resize: top-eco
 	@$(STAGE) $(TOP)/.stamps/5_5_resize $(TOP)/logs/5_5_resize.log \
 	    "flow/resize.sh flow/extract.tcl flow/resize.tcl flow/mcs_top_route.tcl $(top_scripts) $(top_sdc) $(TOP)/5_4_eco.odb $(bank_views)" \
 	    "$(TOP)/5_5_resize.odb" "" \
-	    env $(top_env) flow/resize.sh $(OPENROAD)
+	    env $(top_env) flow/resize.sh $(call openroad_at,$(TOP_RESIZE_THREADS))
 
 # Threshold-flavour repair, chosen by flat timing: top cells on paths that
 # the bank's views judge too well are swapped to a faster flavour of the

@@ -135,4 +135,8 @@ and the project's own checks. It takes several hours and
 writes its summary to `build/checks/summary.txt`. The stages of each level
 can be run alone, from `bank-synth` to `bank-views` and from `top-synth` to
 `top-final`. A stage is redone when the content of its inputs changes.
-`THREADS` pins the thread count of every tool.
+The stages that build the layouts run at thread counts pinned in the
+`Makefile` (8 for the bank and the top's synthesis and floorplan, 9 for
+the top's placement to global route, 14 for its detailed route and first
+routed repair, 10 for its second), since a stage's result can depend on
+its thread count; `THREADS` sets the rest.
