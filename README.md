@@ -65,17 +65,16 @@ figure rests on the typical-only SRAM views and is an estimate.
 
 Open items:
 
-- `make signoff` has not been run in one piece from a clean checkout. Run
-  014 rebuilt both levels by it, stopped and resumed by stage to set the
-  thread count of the top's detailed route; run 015 reran the top from its
-  second routed repair on run 014's earlier stages, and run 016 from its
-  threshold-flavour repair on run 015. A rebuild of both levels from a
-  clean checkout of commit 92f1c97, by `make signoff` resumed by stage, has
-  reached the top's second routed repair. So far it repeats the earlier
-  runs byte for byte: the bank's netlist, LEF and views, and the top's
-  databases up to its first routed repair (run 014's, on which runs 015
-  and 016 were built); SPEF files differ only in their date line. The
-  table's figures come from the runs named in it.
+- `make signoff` has not been run in one piece from a clean checkout, since
+  a whole run takes longer than a working session. Run 014 rebuilt both
+  levels by it, stopped and resumed by stage; run 015 reran the top from
+  its second routed repair on run 014's earlier stages, and run 016 from its
+  threshold-flavour repair on run 015. Run 017 rebuilds both levels from a
+  clean checkout of commit a901862 on a new machine, by `make signoff` with
+  the layout stages' thread counts pinned, and is not finished: the bank is
+  signed off again with every figure of runs 009 and 014, and the top
+  repeats run 014's figures through its first routed repair. The table's
+  figures come from the runs named in it.
 - The threshold-flavour repair swaps every RVT and LVT cell on a flat path
   under +10 ps, not the fewest that would serve (255 cells, run 016).
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
