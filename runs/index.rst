@@ -35,7 +35,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 015 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 016 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 017 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
-017 top   first repair  +8.7 ps   -         -        0        -   -
+017 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -74,10 +74,7 @@ The records are:
 - 016_top_flavour.rst: the threshold-flavour repair chosen by flat
   timing (255 top cells to SLVT); the top's sign-off run passes every check
   but the pair-cost goal, and every own check passes, flat timing too.
-- 017_clean_rebuild.rst: both levels rebuilt from a clean checkout on a
-  new machine, with the layout stages' thread counts pinned; the bank
-  signed off again with every figure of run 009, the top so far as run
-  014 through its first routed repair (not finished).
-
-``signoff.csv`` holds the main figures of the last recorded sign-off run of
-each level, which the sign-off command writes with ``--record``.
+- 017_clean_rebuild.rst: both levels rebuilt by ``make signoff`` from a
+  clean checkout on a new machine, with the layout stages' thread counts
+  pinned; every sign-off figure and own check of both levels equals runs
+  009 and 016, and the top is open on the pair-cost goal alone.

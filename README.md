@@ -18,17 +18,17 @@ the pins on the south edge.
 The design is **not signed off** as a whole, because the specification's
 goal of 18 cycles a pair is not met: the requirements accept 36 cycles, and
 the goal stands in `signoff/pending` to be re-issued at 36. Every other
-check of the sign-off command passes at both levels. The bank partition is
-signed off: `signoff run signoff/mcs_bank.toml` passes every check (run
-009), and a rebuild from a clean checkout repeats every one of its figures
-(run 014). The top's sign-off run on run 016 passes 28 checks and is open
-on the goal alone: setup, hold and slew are met in every mode and corner
-(setup +2.1 ps at SS, hold +10.3 ps at FF, slew at most 0.312 ns), and DRC,
-LVS, the grid and static drop pass. Flat timing through both levels meets
-setup and hold in both modes at SS and FF (run 016: +10.1 ps of setup in
-`func` at SS), after a threshold-flavour repair chosen by flat timing. Every
-own check passes on run 016, but `make signoff` has not yet been run in one
-piece from a clean checkout.
+check of the sign-off command passes at both levels. Run 017 rebuilt both
+levels by `make signoff` from a clean checkout and ran the command and
+every own check on them. The bank partition is signed off:
+`signoff run signoff/mcs_bank.toml` passes every check. The top's sign-off
+run passes 28 checks and is open on the goal alone: setup, hold and slew
+are met in every mode and corner (setup +2.1 ps at SS, hold +10.3 ps at FF,
+slew at most 0.312 ns), and DRC, LVS, the grid and static drop pass. Flat
+timing through both levels meets setup and hold in both modes at SS and FF
+(+10.1 ps of setup in `func` at SS), after a threshold-flavour repair
+chosen by flat timing. Every own check passes. Run 017's figures equal
+those of runs 009 (bank) and 016 (top), which were built in pieces.
 RTL freeze is declared at commit 0a0b2b9: later RTL changes need a reason
 from a report, a review or a failing test.
 
@@ -38,45 +38,47 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Pair cost | 18 cycles (goal), 36 accepted | 36 cycles (`MULTIPLIERS` = 1) | bench workload, run 007 |
-| Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 009 |
-| Top cells | about 16,000 | 26,863 synthesized, 40,678 routed | run 016 |
-| Bank setup slack, every mode and corner | 0 | +10.2 ps | runs 009 and 014, sign-off |
-| Bank hold slack, every mode and corner | 0 | +10.3 ps | runs 009 and 014, sign-off |
-| Bank slew | 0.32 ns | 0.292 ns | run 009, sign-off |
-| Bank outline | 1 : 1.2 at 54% | 129.2 x 155.0 um, 55.1% | run 009, `check_layout.tcl` |
-| Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 009, sign-off |
-| Bank static drop, window | 0.3% | 0.218% | run 009, sign-off |
-| Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | runs 009 and 014, `peak_ir.tcl` |
-| Bank power, workload window | | 34.1 mW at TT | run 009, sign-off |
-| Top insertion to bank pins | 225 ps (plan) | 211.6 to 218.7 ps at SS | run 016, `flat_timing.tcl` |
-| Insertion to any register | at most 595 ps | 297.3 to 456.7 ps at SS | run 016, `flat_timing.tcl` |
-| Top setup slack, every mode and corner | 0 | +2.1 ps (func SS); flat +10.1 ps (func SS) | run 016, sign-off and `flat_timing.tcl` |
-| Top hold slack, every mode and corner | 0 | +10.3 ps (FF); flat +6.3 ps (shift FF) | run 016, sign-off and `flat_timing.tcl` |
-| Top slew | 0.32 ns | 0.312 ns at SS, no pin over | run 016, sign-off |
-| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 016, sign-off |
-| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.893% and 2.367% | run 016, `peak_ir.tcl` |
-| Top channels, spine | 12 um, 60 um | 12.0 um, 60.2 um | run 012, `check_layout.tcl` |
-| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 016, sign-off |
-| SLVT share | at most 32% | 5.7% bank, 6.5% top | runs 009 and 016, `check_layout.tcl` |
-| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | runs 009 and 016, `scan_shift.py` and sign-off |
-| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | runs 009 and 016, `reset_x.py` |
+| Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 017 |
+| Top cells | about 16,000 | 26,863 synthesized, 40,678 routed | run 017 |
+| Bank setup slack, every mode and corner | 0 | +10.2 ps | run 017, sign-off |
+| Bank hold slack, every mode and corner | 0 | +10.3 ps | run 017, sign-off |
+| Bank slew | 0.32 ns | 0.292 ns | run 017, sign-off |
+| Bank outline | 1 : 1.2 at 54% | 129.2 x 155.0 um, 55.1% | run 017, `check_layout.tcl` |
+| Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 017, sign-off |
+| Bank static drop, window | 0.3% | 0.218% | run 017, sign-off |
+| Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | run 017, `peak_ir.tcl` |
+| Bank power, workload window | | 34.1 mW at TT | run 017, sign-off |
+| Top insertion to bank pins | 225 ps (plan) | 211.6 to 218.7 ps at SS | run 017, `flat_timing.tcl` |
+| Insertion to any register | at most 595 ps | 297.3 to 456.7 ps at SS | run 017, `flat_timing.tcl` |
+| Top setup slack, every mode and corner | 0 | +2.1 ps (func SS); flat +10.1 ps (func SS) | run 017, sign-off and `flat_timing.tcl` |
+| Top hold slack, every mode and corner | 0 | +10.3 ps (FF); flat +6.3 ps (shift FF) | run 017, sign-off and `flat_timing.tcl` |
+| Top slew | 0.32 ns | 0.312 ns at SS, no pin over | run 017, sign-off |
+| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 017, sign-off |
+| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.893% and 2.367% | run 017, `peak_ir.tcl` |
+| Top channels, spine | 12 um, 60 um | 12.00 um, 60.21 um | run 017, `check_layout.tcl` |
+| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 017, sign-off |
+| SLVT share | at most 32% | 5.7% bank, 6.5% top | run 017, `check_layout.tcl` |
+| Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | run 017, `scan_shift.py` and sign-off |
+| Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | run 017, `reset_x.py` |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | run 005, sign-off |
 | Mutants | 85% and 70% | top's draw 86.7% and 85%, bank's 96.7% and 85% | CI, `mutants` check |
 
 Open items:
 
-- `make signoff` has not been run in one piece from a clean checkout, since
-  a whole run takes longer than a working session. Run 014 rebuilt both
-  levels by it, stopped and resumed by stage; run 015 reran the top from
-  its second routed repair on run 014's earlier stages, and run 016 from its
-  threshold-flavour repair on run 015. Run 017 rebuilds both levels from a
-  clean checkout of commit a901862 on a new machine, by `make signoff` with
-  the layout stages' thread counts pinned, and is not finished: the bank is
-  signed off again with every figure of runs 009 and 014, and the top
-  repeats run 014's figures through its first routed repair. The table's
-  figures come from the runs named in it.
+- A whole `make signoff` takes about 11 hours on the build machine, longer
+  than a working session. Run 017 therefore needed two invocations of the
+  same command on one checkout and build folder; the second took every
+  finished stage from its stamp and ran the top's second routed repair
+  again from its start. The command exits with status 2 while the top is
+  open on the rate goal, which `scripts/signoff.sh` counts as a miss.
+- The final stage's own report gives -27.1 ps of hold at SS on the input
+  `trace_tdata[180]`, where the sign-off run passes hold at SS (run 017).
+  The cause, probably the port budgets' reference pin chosen before the
+  stage's extraction, was not checked. The flow's reports are not sign-off
+  figures.
 - The threshold-flavour repair swaps every RVT and LVT cell on a flat path
-  under +10 ps, not the fewest that would serve (255 cells, run 016).
+  under +10 ps, not the fewest that would serve (255 cells, runs 016 and
+  017).
 - The rate goal of 18 cycles a pair is missed by design. The sizing rule set
   one multiplier a bank, which the requirements accept at 36 cycles, and the
   goal is to be re-issued at 36 (`signoff/pending`, run 001).
