@@ -31,3 +31,12 @@ name           = ["clk"]
 modes          = ["func"]
 period_ns      = 0.9434
 uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# outline at RTL freeze: 1:1.2 at 54% utilization (129.2 x 155.0 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 20100

@@ -99,7 +99,14 @@ load_ff = 4.0
 # Goals
 # ----------------------------------------------------------------------
 
-# one entry pair every 18 cycles per bank with two multipliers
+# one entry pair every 36 cycles per bank: the sizing rule set one
+# multiplier a bank, which the specification accepts at 36 cycles
 [[goal]]
 figure = "bench_pair_cycles"
-max    = 18
+max    = 36
+
+# outline at RTL freeze: eight banks in two rows of four, 12 um channels
+# and the spine (572.9 x 390.7 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 224000
