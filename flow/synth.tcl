@@ -50,6 +50,14 @@ foreach pattern $dont_use {
 # ----------------------------------------------------------------------
 
 set slang_args [list --top $design -j $threads --ignore-assertions]
+set synth_args [list -top $design -flatten]
+
+# KEEP_HIERARCHY=1 keeps every instance as a module of its own, for cell
+# counts by unit. The flow's netlist is flat.
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY) eq "1"} {
+    lappend slang_args --keep-hierarchy
+    set synth_args [list -top $design]
+}
 foreach parameter $parameters {
     lappend slang_args -G $parameter
 }
@@ -66,8 +74,8 @@ hierarchy -check -top $design
 
 # Carry chains are mapped to Kogge-Stone. Booth encoding is left out: it
 # gave deeper product trees after ABC than the plain array.
-synth -top $design -flatten -noabc -run :fine -extra-map +/choices/kogge-stone.v
-synth -top $design -flatten -noabc -run fine: -extra-map +/choices/kogge-stone.v
+synth {*}$synth_args -noabc -run :fine -extra-map +/choices/kogge-stone.v
+synth {*}$synth_args -noabc -run fine: -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # ----------------------------------------------------------------------

@@ -78,6 +78,9 @@ The records are:
   clean checkout on a new machine, with the layout stages' thread counts
   pinned; every sign-off figure and own check of both levels equals runs
   009 and 016, and the top is open on the pair-cost goal alone.
+- 018_cells_by_unit.rst: synthesized cells by unit of both levels, flat
+  and with hierarchy kept; the planned sizes corrected to 28,600 a bank and
+  26,900 in the top.
 - 019_peak_ir.rst: the static drop at the peak workload on run 017's
   layout, by level, rail and both levels combined, with a drop map of the
   top, whose worst region is the spine between u_bank1 and u_bank5.
