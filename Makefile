@@ -258,7 +258,7 @@ top-views: top-final
 
 top-route-image: top-final
 	@$(STAGE) $(TOP)/.stamps/6_final_image $(TOP)/logs/6_final_image.log \
-	    "flow/image.tcl $(top_scripts) $(TOP)/6_final.odb $(bank_views)" "$(TOP)/reports/6_final.png" "" \
+	    "flow/image.tcl flow/mcs_top_image.tcl $(top_scripts) $(TOP)/6_final.odb $(bank_views)" "$(TOP)/reports/6_final.png" "" \
 	    env $(top_env) STAGE_DB=6_final $(OPENROAD) flow/image.tcl
 
 top-image: top-place
@@ -279,12 +279,21 @@ top: top-checks top-image
 # Sign-off
 # ----------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: bank-signoff top-signoff signoff
 
-# Both levels to GDS with their views, then the sign-off command on each
-# and the project's own target checks
-signoff: bank-views bank-route-image top-views top-route-image
-	@THREADS=$(THREADS) scripts/signoff.sh
+# The bank's sign-off run and checks go beside the top's build, at a thread
+# count that leaves the top's placement its own.
+BANK_SIGNOFF_THREADS := 5
+
+bank-signoff: bank-views bank-route-image
+	@THREADS=$(BANK_SIGNOFF_THREADS) scripts/signoff.sh bank
+
+top-signoff: top-views top-route-image bank-signoff
+	@THREADS=$(THREADS) scripts/signoff.sh top
+
+# Exits 0 only when both levels give SIGNOFF PASS and every own check passes
+signoff: bank-signoff top-signoff
+	@scripts/signoff.sh verdict
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -1,17 +1,19 @@
 # Purcell-MCS
 
+<img src="runs/017_top_layout.png" width="480" alt="Routed top of run 017">
+
+The routed top of run 017, drawn by the flow's image stage with the supply
+nets hidden. The eight banks (`u_bank0` to `u_bank7`) face the spine, which
+carries the exchange nets between their `xi` and `xo` pins (cyan) and the
+trace nets from the south-edge `trace_tdata` ports through `u_trace_dist`
+(orange), with the top's cells in pink.
+
 Purcell-MCS is the memory-checking sumcheck engine of a proving accelerator.
 It takes a trace of 512 memory records, forms the increment and read-value
 tables over 8 address groups, and proves their product sum with a 12-round
 sumcheck over BabyBear and its quartic extension, sending the round
 polynomials to a transcript unit. It is built in ASAP7 for 1.06 GHz at SS as
 eight hardened bank partitions (`mcs_bank`) under a top (`mcs_top`).
-
-![Routed bank partition](runs/009_bank_final.png)
-
-The routed bank partition (run 009): the five SRAMs along the north edge,
-the datapath below them, the M5 supply stripes over the whole outline and
-the pins on the south edge.
 
 ## Status
 
@@ -127,13 +129,17 @@ It runs the model's self-test, the unit benches, the sign-off function checks
 the bank flow through placement with its checks, the top's synthesis and the
 early sign-off checks of both levels.
 
-    make signoff THREADS=8
+    make -j2 signoff THREADS=14
 
 builds both levels from RTL to GDS with their views (LEF, Liberty for SS, TT
-and FF, netlist, SPEF, SDC in `constraints/`), runs `signoff run --record` on
-the bank and then the top, which writes their figures to `runs/signoff.csv`,
-and the project's own checks. It takes several hours and
-writes its summary to `build/checks/summary.txt`. The stages of each level
+and FF, netlist, SPEF, SDC in `constraints/`), runs `signoff run --record`
+and the project's own checks on each level, and gives the verdict. The
+bank's sign-off run and checks (`bank-signoff`) go beside the top's build;
+the top's (`top-signoff`) follow, since its levels check reads the bank's
+run. Both write their figures to `runs/signoff.csv`. The verdict step
+writes `build/checks/summary.txt` and exits 0 only when both levels give
+SIGNOFF PASS and every own check passes; otherwise it names each miss and
+exits 1. The stages of each level
 can be run alone, from `bank-synth` to `bank-views` and from `top-synth` to
 `top-final`. A stage is redone when the content of its inputs changes.
 The stages that build the layouts run at thread counts pinned in the
