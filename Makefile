@@ -186,7 +186,7 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	@$(STAGE) $(TOP)/.stamps/4_place $(TOP)/logs/4_place.log \
-	    "flow/place.tcl flow/scan.tcl $(top_scripts) $(top_sdc) $(TOP)/3_pdn.odb $(bank_views)" \
+	    "flow/place.tcl flow/ports.tcl flow/scan.tcl $(top_scripts) $(top_sdc) $(TOP)/3_pdn.odb $(bank_views)" \
 	    "$(TOP)/4_place.odb" "" \
 	    env $(top_env) $(call openroad_at,$(TOP_PLACE_THREADS)) flow/place.tcl
 

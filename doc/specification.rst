@@ -311,7 +311,15 @@ Each destination's 8:1 mux has one input from every bank, so a placer left
 alone puts all eight muxes at the spine centre, where they crowd the spine
 and leave a long wire from each mux to its bank. The mux and select register
 of each destination are therefore held in a strip of the spine beside that
-bank's ``xi`` pins, 8 um deep and 6 um wider than the pins on each side.
+bank's ``xi`` pins, 14 um deep and 10 um wider than the pins on each side.
+Strips of 8 um and 6 um held 55% of the detailed router's violations after
+its first iterations on run 017's layout, on 8% of the spine's area.
+
+The registers of the trace and challenge inputs are placed at their pins,
+in the border below the south banks and above the north ones, and the
+trace port's ready register beside its pin. The placer would otherwise put
+some of them beside their fan-out in the spine, up to 274 um from their
+pins (run 017).
 
 The size of the die follows from the floorplan, with a border of 10 um, as
 given below.
@@ -346,31 +354,98 @@ carry power only.
 
 An exchange transfer takes one cycle, from the ``xo`` register of a bank
 through the top's 8:1 mux to the ``xi`` register of its partner. The group
-map can pair any two banks, so the longest path runs from a corner bank to
-the far bank of the other row (bank 0 to bank 7). The banks are identical and
-their rows differ only by MX, so the pins of the two banks are 3 x 141 = 423
-um apart along the spine, and the 60 um of the spine lie between the two pin
-edges. The wire is therefore at least 483 um, about 480 um. Both bank
+map can pair any two banks. The bank columns are 141.2 um apart, and each
+``xo`` pin lies about 16 um west of the ``xi`` pin of the same bit, so a
+bit runs about 408 um along the spine from an east corner bank to the west
+corner bank of its row and about 440 um the other way. A transfer between
+the rows also crosses the 60 um spine, so the longest wire is 500 um, from
+bank 0 to bank 7 or from bank 4 to bank 3. Each ``xo`` bit is one net tree
+with a tap at the mux strip of every destination (section 7.2). Both bank
 registers are placed within 20 um of their pins, and the repeaters of the
 path stand only in the spine and the channels.
 
-The budget at SS is given below.
+The budget at SS is given below for the longest wire. The first plan and
+the corrected budget are set beside the worst exchange path of run 017 in
+flat timing (``func`` mode, ``u_bank7/xo_data[0]`` to
+``u_bank4/u_seq.xi_data_q[0]``, +10.1 ps with the reference register of
+the port budgets taken before the parasitics were read). Items that the
+first plan left out were counted as zero there.
 
-============================================== ========
-Item                                           ps
-============================================== ========
-clock period                                   943
-setup uncertainty                              -30
-OCV, 5% of about 460 ps unshared at both ends  -46
-clock to output, RVT flip-flop                 -125
-repeated wire                                  -260
-8:1 mux                                        -75
-setup                                          -35
-margin                                         372
-============================================== ========
+============================================== ======== ======== =========
+Item                                           First    Run 017, Corrected
+                                               plan, ps ps       budget, ps
+============================================== ======== ======== =========
+clock period                                   943      943.4    943
+setup uncertainty                              -30      -30.0    -30
+clock skew, capture later than launch          0        +9.2     0
+OCV at both ends, less the common path         -46      -44.8    -45
+``xo`` register, clock to output               -125     -55.8    -60
+bank path from the ``xo`` register to its pin  0        -94.6    -95
+repeated wire                                  -260     -509.5   -280
+8:1 mux                                        -75      -99.3    -75
+hold buffers at ``xi``                         0        -65.0    0
+bank path from the ``xi`` pin to its register  0        -23.7    -30
+setup                                          -35      -19.6    -25
+margin                                         372      10.1     303
+============================================== ======== ======== =========
 
-The unshared clock path of each end is the part below the end of the top's
-trunk at the spine centre (section 9), about 460 ps of the 545 ps insertion.
+Of the 362 ps between the first plan's margin and run 017's, the repeated
+wire took 250 ps, the ``xi`` end (hold buffers, input path and setup) 73
+ps, the ``xo`` end 25 ps and the mux 24 ps, while the clock gave back 10
+ps. The first plan counted a slow clock-to-output and no path inside the
+banks. Both ends are clocked about 410 ps after the ``clk`` port at SS,
+and the two clock paths share the part up to the trunk centre (section 9),
+about 90 ps. The 5% derate on the unshared parts, which also slows their
+edges, costs 45 ps.
+
+The repeated wire is taken from a model of a 500 um line with one tap a
+stage, timed at SS. The model uses the resistance and capacitance per um
+that the extraction of run 017 gives the exchange nets on M6 (about 17 ohm
+and 0.24 fF) and 150 ohm of vias at each end. Its results are given below.
+
+============================ ======== ======== ========
+Repeater                     Spacing, Delay,   Slew,
+                             um       ps       ps
+============================ ======== ======== ========
+BUFx12f, SLVT                167      295      175
+BUFx12f, SLVT                125      281      107
+BUFx12f, SLVT                100      280      74
+BUFx12f, SLVT                83       283      57
+BUFx6f, SLVT                 100      300      83
+BUFx12f, LVT                 100      310      75
+============================ ======== ======== ========
+
+The exchange repeaters are therefore BUFx12f SLVT cells at most 100 um
+apart. Each tree runs straight along the spine and drops into each strip
+from its nearest stage. The worst path of run 017 had five stages 56 to
+160 um apart, of BUFx3 to BUFx16f, with 141 to 214 ps of slew at four of
+their inputs. Its cells lay 558 um apart from one to the next in sum, and
+it climbed into the north half of the spine between two banks of the south
+row. It took 509.5 ps.
+
+The mux of a destination is synthesized as four AO22 cells and an OR4
+cell. With SLVT cells of x1 drive it takes 72 ps at SS on the loads of the
+worst path. Run 017 left that path on an RVT AO22x1 and an LVT OR4x1, which
+take 99 ps. The mux strips obey section 7.2, and the mux cells of the worst
+path lie inside them, so the strips' placement is not the cause.
+
+Hold is met by contract at the bank pins. Every ``xo`` pin holds for 47 ps
+after the mean clock arrival at its bank's registers (section 11.3). In
+flat timing at FF the earliest change at any ``xi`` pin comes 75.5 ps
+after its bank's mean arrival, on the select path into
+``u_bank7/xi_data[125]``, and 91.4 ps or later at every other ``xi`` pin
+(run 017). The ``xi`` registers may therefore rely on 65 ps, which leaves
+10 ps. With that figure as the minimum input delay of ``xi_*`` in the
+bank's constraints, no hold buffer is needed behind an ``xi`` pin, since
+the bank's own hold at FF keeps at least 14 ps without them (an estimate
+on run 017). With the 47 ps of the first plan, the bank's hold repair put
+up to two BUFx2 behind each ``xi`` pin, 43 to 66 ps at SS on the worst
+setup paths of run 017.
+
+The corrected budget rests on three rules that run 017's flow does not
+yet apply: repeaters at most 100 um apart, SLVT mux cells, and the 65 ps
+hold contract at ``xi``. Until the flow applies them, the exchange closes
+by the threshold-flavour repair of section 11.3.
 
 9. Clock tree
 =============
@@ -538,6 +613,12 @@ them is an estimate.
 The budgets of the top's ports are given below. Each is the external delay
 allowed on the port, measured from the mean clock arrival at the registers.
 The ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+The input and output delays name a reference register, the one whose
+clock arrival lies nearest the mean, and that register is picked when the
+SDC is read. Every stage of the flow, the views and the flat timing
+therefore read the SDC after their parasitics, so that the pick rests on
+the clock arrivals that sign-off sees. Read before them, it rested on
+arrivals without wires, 19 ps early at SS on the top (run 020).
 
 ============== =========== ======================
 Ports          Clock       External delay

@@ -97,11 +97,12 @@ if {[llength $hung_pins]} {
 # ----------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival, which only now
-# exists, so the SDC is read again with the tree built.
+# exists, so the SDC is read again with the tree built, after the
+# estimate that gives the tree its wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Repair

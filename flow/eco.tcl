@@ -5,18 +5,18 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 
-# The tree is built, so the port budgets count from the registers' mean
-# clock arrival.
-set ::clock_tree_built 1
-read_design_db $build_dir/5_3_fill.odb
+read_db $build_dir/5_3_fill.odb
 set block [ord::get_db_block]
 
 # Extracted parasitics of the routed layout at both corners; the kit has
-# one set of RC rules.
-set_propagated_clock [all_clocks]
+# one set of RC rules. The SDC follows them, because the port budgets take
+# their reference register from the extracted tree's clock arrivals.
 foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/5_3_fill.spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 hold_test_pins
 

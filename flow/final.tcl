@@ -4,14 +4,9 @@
 
 source flow/setup.tcl
 
-# The tree is built, so the port budgets count from the registers' mean
-# clock arrival.
-set ::clock_tree_built 1
 # The top's last repair is its second round (resize.tcl).
 set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_4_eco"}]
-read_design_db $build_dir/$final_source.odb
-set_propagated_clock [all_clocks]
-hold_test_pins
+read_db $build_dir/$final_source.odb
 
 # ----------------------------------------------------------------------
 # Database, DEF and netlist
@@ -36,6 +31,19 @@ write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# ----------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------
+
+# extract_parasitics leaves the timer without parasitics, so the SPEF is
+# read back. The SDC follows it, because the port budgets take their
+# reference register from the clock arrivals of the extracted tree.
+read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+hold_test_pins
 
 # ----------------------------------------------------------------------
 # Reports

@@ -12,9 +12,8 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 
-set ::clock_tree_built 1
 set step $::env(FLAVOUR_STEP)
-read_design_db $build_dir/5_5_resize.odb
+read_db $build_dir/5_5_resize.odb
 set block [ord::get_db_block]
 
 if {$step eq "netlist"} {
@@ -33,10 +32,14 @@ if {$step ne "swap"} {
     error "FLAVOUR_STEP is $step, not netlist or swap"
 }
 
-set_propagated_clock [all_clocks]
+# The SDC follows the extraction, because the port budgets take their
+# reference register from the extracted tree's clock arrivals.
 foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/5_5_resize.spef
 }
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_flow_rc
 hold_test_pins
 

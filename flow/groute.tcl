@@ -41,6 +41,12 @@ if {[info exists first_route_iterations]} {
 global_route -guide_file $build_dir/route.guide {*}$first_route_options \
     -congestion_report_file $reports/5_1_groute_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
+
+# The port budgets' reference register is taken again on the routed
+# estimate's clock arrivals.
+read_constraints
+set_propagated_clock [all_clocks]
+hold_test_pins
 set report [open $reports/5_1_groute.txt w]
 foreach corner $flow_corners {
     set scene [sta::find_scene $corner]
@@ -68,6 +74,9 @@ global_route -end_incremental -congestion_report_file $reports/5_1_groute_conges
     -allow_congestion {*}$route_options
 global_connect
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
+hold_test_pins
 
 # ----------------------------------------------------------------------
 # Reports

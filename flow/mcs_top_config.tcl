@@ -85,9 +85,21 @@ set m89_strap_pitch  8.333
 
 set place_density    0.60
 
-# Each destination's exchange select in a strip beside its xi pins
-set exchange_strip_margin 6.0
-set exchange_strip_depth  8.0
+# Each destination's exchange select in a strip beside its xi pins. After
+# the first iterations of run 017's detailed route, 55% of the router's
+# violations lay in the 8 um strips, mostly on M2 to M4, so the strips are
+# deeper and wider.
+set exchange_strip_margin 10.0
+set exchange_strip_depth  14.0
+
+# The input groups' registers stand at their pins, in the border below
+# the south banks and above the north ones (flow/ports.tcl). The
+# polynomial outputs come from the reduction's buffer, which stays with
+# its adders.
+set port_register_groups {
+    trace      {trace_tdata trace_tvalid trace_tlast trace_tready}
+    challenge  {chal_data chal_valid chal_ready}
+}
 set signal_layers    M2-M7
 
 # ----------------------------------------------------------------------
@@ -117,5 +129,13 @@ set eco_wire_repair      1
 # ----------------------------------------------------------------------
 
 set clock_layers     M4-M7
+
+# Routed nets of 50 um and more carried more capacitance in run 017's
+# extraction than the platform's layer values give on M4 to M6 (M6 1.38
+# times, beside the straps), so the estimates before routing read slack
+# 61 ps better than the routed layout. Estimation uses the capacitance
+# fitted to that extraction there (scripts/rc_fit.py); M2 and M3, which
+# carry the short nets, keep the platform's values.
+set layer_capacitance {M4 0.2207 M5 0.1864 M6 0.2434 M7 0.1474}
 set layer_adjustment 0.25
 set resistance_aware_routing 1

@@ -11,6 +11,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+set port_anchors {}
+if {[info exists port_register_groups]} {
+    source flow/ports.tcl
+    set port_anchors [anchor_port_registers $port_register_groups]
+}
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
@@ -33,6 +43,9 @@ puts "scan chains: $chains"
 # test pins free, scan_en's net to every flop would weigh most.
 hold_test_pins
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $port_anchors {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------
 # Repair

@@ -20,21 +20,23 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 
-# The tree is built, so the port budgets count from the registers' mean
-# clock arrival.
-set ::clock_tree_built 1
 set pass $::env(RESIZE_PASS)
 set input [expr {$pass == 1 ? "5_4_eco" : "5_5_resize"}]
-read_design_db $build_dir/$input.odb
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 set spef $build_dir/$input.spef
 proc read_extraction {} {
     foreach corner $::flow_corners {
         read_spef -corner $corner $::spef
     }
 }
+
+# The SDC follows the extraction, because the port budgets take their
+# reference register from the extracted tree's clock arrivals.
 read_extraction
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_flow_rc
 set_dont_use $dont_use_cells
 hold_test_pins

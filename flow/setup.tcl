@@ -119,6 +119,11 @@ proc free_test_pins {} {
 
 proc set_flow_rc {} {
     source $::platform/setRC.tcl
+    if {[info exists ::layer_capacitance]} {
+        foreach {layer capacitance} $::layer_capacitance {
+            set_layer_rc -layer $layer -capacitance $capacitance
+        }
+    }
     set_wire_rc -clock -layer M5
 }
 

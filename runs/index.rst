@@ -36,6 +36,8 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 016 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 017 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 017 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
+020 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
+020 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -84,3 +86,9 @@ The records are:
 - 019_peak_ir.rst: the static drop at the peak workload on run 017's
   layout, by level, rail and both levels combined, with a drop map of the
   top, whose worst region is the spine between u_bank1 and u_bank5.
+- 020_reference_register.rst: run 017's layout signed off again under the
+  re-issued limits (SIGNOFF PASS at both levels); the port budgets'
+  reference register picked before the parasitics in the flow's stages and
+  flat timing, which made the final report's hold miss and hid a flat
+  setup miss of 10.6 ps; the registered trace input and the exchange
+  budget broken down.

@@ -81,3 +81,10 @@ read_spef $top_spef
 foreach bank $banks {
     read_spef -path $bank $bank_spef
 }
+
+# The port budgets take their reference register from the clock arrivals,
+# so the SDC is read again on the extracted tree.
+if {$clock_tree_built} {
+    read_sdc constraints/mcs_top_$mode.sdc
+    set_propagated_clock [all_clocks]
+}

@@ -17,48 +17,58 @@ eight hardened bank partitions (`mcs_bank`) under a top (`mcs_top`).
 
 ## Status
 
-The design is **not signed off** as a whole, because the specification's
-goal of 18 cycles a pair is not met: the requirements accept 36 cycles, and
-the goal stands in `signoff/pending` to be re-issued at 36. Every other
-check of the sign-off command passes at both levels. Run 017 rebuilt both
-levels by `make signoff` from a clean checkout and ran the command and
-every own check on them. The bank partition is signed off:
-`signoff run signoff/mcs_bank.toml` passes every check. The top's sign-off
-run passes 28 checks and is open on the goal alone: setup, hold and slew
-are met in every mode and corner (setup +2.1 ps at SS, hold +10.3 ps at FF,
-slew at most 0.312 ns), and DRC, LVS, the grid and static drop pass. Flat
-timing through both levels meets setup and hold in both modes at SS and FF
-(+10.1 ps of setup in `func` at SS), after a threshold-flavour repair
-chosen by flat timing. Every own check passes. Run 017's figures equal
-those of runs 009 (bank) and 016 (top), which were built in pieces.
-RTL freeze is declared at commit 0a0b2b9: later RTL changes need a reason
-from a report, a review or a failing test.
+The design is **not signed off**. Under the specification's limits as
+re-issued at RTL freeze (rate goal at most 36 cycles a pair, the outlines
+as goals), run 017's layout gives SIGNOFF PASS at both levels (run 020):
+setup, hold and slew are met in every mode and corner (top +2.1 ps of setup
+at SS, +10.3 ps of hold at FF, slew at most 0.312 ns), and DRC, LVS, the
+grid, static drop and the outline goals pass. Two of the requirements'
+conditions are not met on it:
+
+- Flat timing through both levels misses setup in `func` at SS by 10.6 ps
+  on the trace input `trace_tdata[182]` (run 020). The flow's stages and
+  flat timing read the SDC before their parasitics, so the port budgets'
+  reference register was picked on clock arrivals without wires; run 017's
+  flat pass at +10.1 ps rested on that pick.
+- One `make signoff` took about 11 hours (run 017, two invocations),
+  longer than a working session.
+
+The flow at this commit corrects the read order in every stage, holds the
+trace and challenge port registers at their pins, widens the exchange mux
+strips, estimates wires with the layer capacitance fitted to run 017's
+extraction, and runs the bank's sign-off beside the top's build. Its first
+build of the top (run 021) had not finished when this was written, so no
+`make signoff` of this commit has run, and every measured figure below
+comes from run 017's layout. RTL freeze is declared at commit 0a0b2b9:
+later RTL changes need a reason from a report, a review or a failing test.
 
 Targets against measured results are given below. Every timing and power
 figure rests on the typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Pair cost | 18 cycles (goal), 36 accepted | 36 cycles (`MULTIPLIERS` = 1) | bench workload, run 007 |
-| Bank cells | about 26,000 | 28,633 synthesized, 32,048 routed | run 017 |
-| Top cells | about 16,000 | 26,863 synthesized, 40,678 routed | run 017 |
-| Bank setup slack, every mode and corner | 0 | +10.2 ps | run 017, sign-off |
-| Bank hold slack, every mode and corner | 0 | +10.3 ps | run 017, sign-off |
-| Bank slew | 0.32 ns | 0.292 ns | run 017, sign-off |
-| Bank outline | 1 : 1.2 at 54% | 129.2 x 155.0 um, 55.1% | run 017, `check_layout.tcl` |
-| Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 017, sign-off |
-| Bank static drop, window | 0.3% | 0.218% | run 017, sign-off |
-| Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% | run 017, `peak_ir.tcl` |
-| Bank power, workload window | | 34.1 mW at TT | run 017, sign-off |
+| Pair cost | at most 36 cycles (goal, re-issued) | 36 cycles (`MULTIPLIERS` = 1) | run 020, sign-off |
+| Bank cells | about 28,600 (corrected plan) | 28,633 synthesized, 32,048 routed | runs 018 and 017 |
+| Top cells | about 26,900 (corrected plan) | 26,863 synthesized, 40,678 routed | runs 018 and 017 |
+| Bank outline | at most 20,100 um2 (goal), 1 : 1.2 at 54% | 20,018 um2, 129.2 x 155.0 um, 55.1% | run 020, sign-off; run 017, `check_layout.tcl` |
+| Top outline | at most 224,000 um2 (goal) | 223,820 um2 | run 020, sign-off |
+| Bank setup slack, every mode and corner | 0 | +10.2 ps | run 020, sign-off |
+| Bank hold slack, every mode and corner | 0 | +10.3 ps | run 020, sign-off |
+| Bank slew | 0.32 ns | 0.292 ns | run 020, sign-off |
+| Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 020, sign-off |
+| Bank static drop, window | 0.3% | 0.218% | run 020, sign-off |
+| Bank static drop, peak | 0.3% at 1.0x, 0.375% at 1.25x | 0.218% and 0.272% on VDD, 0.197% and 0.246% on VSS | run 019 |
+| Bank power, workload window | | 34.1 mW at TT | run 020, sign-off |
 | Top insertion to bank pins | 225 ps (plan) | 211.6 to 218.7 ps at SS | run 017, `flat_timing.tcl` |
 | Insertion to any register | at most 595 ps | 297.3 to 456.7 ps at SS | run 017, `flat_timing.tcl` |
-| Top setup slack, every mode and corner | 0 | +2.1 ps (func SS); flat +10.1 ps (func SS) | run 017, sign-off and `flat_timing.tcl` |
-| Top hold slack, every mode and corner | 0 | +10.3 ps (FF); flat +6.3 ps (shift FF) | run 017, sign-off and `flat_timing.tcl` |
-| Top slew | 0.32 ns | 0.312 ns at SS, no pin over | run 017, sign-off |
-| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 017, sign-off |
-| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.893% and 2.367% | run 017, `peak_ir.tcl` |
+| Top setup slack, every mode and corner | 0 | +2.1 ps (func SS); flat -10.6 ps (func SS) | run 020, sign-off and `flat_timing.tcl` |
+| Top hold slack, every mode and corner | 0 | +10.3 ps (FF); flat +6.3 ps (shift FF) | run 020, sign-off; run 017, `flat_timing.tcl` |
+| Top slew | 0.32 ns | 0.312 ns at SS, no pin over | run 020, sign-off |
+| Top static drop, window | 2.1% | 1.31% on VDD, 1.18% on VSS at 287 mW | run 020, sign-off |
+| Top static drop, peak | 2.1% at 1.0x, 2.625% at 1.25x | 1.841% and 2.302% on VDD, 1.893% and 2.367% on VSS | run 019 |
+| Static drop, bank and top combined | 3% per rail at 1.25x | 2.302% on VDD, 2.367% on VSS (worst on the die, in the spine) | run 019 |
 | Top channels, spine | 12 um, 60 um | 12.00 um, 60.21 um | run 017, `check_layout.tcl` |
-| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 017, sign-off |
+| Top routing | M1 to M7, no fault | 0 router violations, DRC and LVS clean | run 020, sign-off |
 | SLVT share | at most 32% | 5.7% bank, 6.5% top | run 017, `check_layout.tcl` |
 | Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | run 017, `scan_shift.py` and sign-off |
 | Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | run 017, `reset_x.py` |
@@ -67,25 +77,24 @@ figure rests on the typical-only SRAM views and is an estimate.
 
 Open items:
 
-- A whole `make signoff` takes about 11 hours on the build machine, longer
-  than a working session. Run 017 therefore needed two invocations of the
-  same command on one checkout and build folder; the second took every
-  finished stage from its stamp and ran the top's second routed repair
-  again from its start. The command exits with status 2 while the top is
-  open on the rate goal, which `scripts/signoff.sh` counts as a miss.
-- The final stage's own report gives -27.1 ps of hold at SS on the input
-  `trace_tdata[180]`, where the sign-off run passes hold at SS (run 017).
-  The cause, probably the port budgets' reference pin chosen before the
-  stage's extraction, was not checked. The flow's reports are not sign-off
-  figures.
+- Flat timing of run 017 misses setup by 10.6 ps at SS on `trace_tdata[182]`,
+  whose register stood in the spine 240 um from its pin behind three hold
+  buffers (run 020). The flow now places the port registers at their pins;
+  no build has shown the result yet.
+- A whole `make signoff` took about 11 hours (run 017). The detailed route
+  of the top spent 100 of its 172 minutes on its last 6 to 12 violations,
+  each routed repair routed the whole die again, and the second repair was
+  needed because the estimates before routing read 61 ps better than the
+  extracted layout. The flow now estimates with fitted layer capacitance,
+  widens the exchange strips that held 55% of the router's violations, and
+  runs the bank's sign-off beside the top's build. The repairs still route
+  the whole die.
+- The exchange closes only with the threshold-flavour repair (255 cells,
+  run 016). The corrected budget of the specification, section 8, rests on
+  repeaters at most 100 um apart, SLVT mux cells and a 65 ps hold contract
+  at `xi`, which the flow does not apply yet.
 - The threshold-flavour repair swaps every RVT and LVT cell on a flat path
-  under +10 ps, not the fewest that would serve (255 cells, runs 016 and
-  017).
-- The rate goal of 18 cycles a pair is missed by design. The sizing rule set
-  one multiplier a bank, which the requirements accept at 36 cycles, and the
-  goal is to be re-issued at 36 (`signoff/pending`, run 001).
-- The top is 26,863 cells against a plan of 16,000, mostly in the adder tree
-  of the round-sum reduction.
+  under +10 ps, not the fewest that would serve.
 - Survivors of the mutant draws are listed with their reasons in
   `doc/verification.rst`. Five of them change `poly_data` only while
   `poly_valid` is low, where the interface gives it no value and the
