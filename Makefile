@@ -91,7 +91,7 @@ bank-fill: bank-droute
 # Hold repair on the routed database
 bank-eco: bank-fill
 	@$(STAGE) $(BANK)/.stamps/5_4_eco $(BANK)/logs/5_4_eco.log \
-	    "flow/eco.sh flow/eco.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_3_fill.odb $(BANK)/5_3_fill.spef" \
+	    "flow/eco.sh flow/eco.tcl flow/reroute.tcl $(bank_scripts) $(bank_sdc) $(BANK)/5_3_fill.odb $(BANK)/5_3_fill.spef" \
 	    "$(BANK)/5_4_eco.odb" "" \
 	    env $(bank_env) flow/eco.sh $(call openroad_at,$(BANK_THREADS)) flow/eco.tcl
 
@@ -217,7 +217,7 @@ top-fill: top-droute
 # Hold repair on the routed database
 top-eco: top-fill
 	@$(STAGE) $(TOP)/.stamps/5_4_eco $(TOP)/logs/5_4_eco.log \
-	    "flow/eco.sh flow/eco.tcl $(top_scripts) $(top_sdc) $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef $(bank_views)" \
+	    "flow/eco.sh flow/eco.tcl flow/reroute.tcl $(top_scripts) $(top_sdc) $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef $(bank_views)" \
 	    "$(TOP)/5_4_eco.odb" "" \
 	    env $(top_env) flow/eco.sh $(call openroad_at,$(TOP_ROUTE_THREADS)) flow/eco.tcl
 
@@ -225,7 +225,7 @@ top-eco: top-fill
 # and split only where the widest still misses slew
 top-resize: top-eco
 	@$(STAGE) $(TOP)/.stamps/5_5_resize $(TOP)/logs/5_5_resize.log \
-	    "flow/resize.sh flow/extract.tcl flow/resize.tcl flow/mcs_top_route.tcl $(top_scripts) $(top_sdc) $(TOP)/5_4_eco.odb $(bank_views)" \
+	    "flow/resize.sh flow/extract.tcl flow/resize.tcl flow/reroute.tcl flow/mcs_top_route.tcl $(top_scripts) $(top_sdc) $(TOP)/5_4_eco.odb $(bank_views)" \
 	    "$(TOP)/5_5_resize.odb" "" \
 	    env $(top_env) flow/resize.sh $(call openroad_at,$(TOP_RESIZE_THREADS))
 

@@ -41,11 +41,9 @@ set hold_margin 10
 if {![info exists eco_wire_repair]} {
     set eco_wire_repair 0
 }
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
+source flow/reroute.tcl
 remove_fillers
+set snapshot [layout_snapshot]
 
 # At the top, the repair's new nets span the spine. Routed with the
 # router's default settings they took M2 and M3 for most of their length
@@ -94,83 +92,14 @@ set_propagated_clock [all_clocks]
 hold_test_pins
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 
-set added {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
-    if {[dict exists $before $name] && [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $before $name] {}] eq $footprint} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend added $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The nets of every new or resized cell lose their old wires and are
-# routed again. A change of threshold flavour keeps the footprint. So do
-# the nets of cells whose pins the router found without an access point
-# in an earlier attempt (eco.sh).
-set stuck_file $build_dir/5_4_eco_stuck.txt
-set stuck {}
-if {[file exists $stuck_file]} {
-    set channel [open $stuck_file]
-    set stuck [split [string trim [read $channel]] "\n"]
-    close $channel
-}
-set touched {}
-foreach name $stuck {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "$stuck_file: no cell $name"
-    }
-    lappend added $inst
-}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts $report [format "%-28s %d" cells_added_or_resized [expr {[llength $added] - [llength $stuck]}]]
-puts $report [format "%-28s %d" nets_rerouted [dict size $touched]]
-global_route -end_incremental {*}$route_options
-
-# A detailed route of an unchanged layout can stop on a pin without an
-# access point (DRT-1231), so it runs only when buffers were added. The
-# pin is often on an untouched net beside a new buffer. Its cell is then
-# noted and the stage ends with status 3, so that eco.sh runs it again
-# with that cell's nets rerouted too: a second detailed route in the same
-# session reroutes the whole layout.
-if {[llength $added]} {
-    utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$stopped} {
-        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
-            error "detailed route stopped: $message"
-        }
-        set channel [open $stuck_file a]
-        puts $channel $inst_name
-        close $channel
-        puts "detailed route stopped at $inst_name; the stage runs again"
-        exit 3
-    }
-}
-puts $report [format "%-28s %d" stuck_cells_rerouted [llength $stuck]]
+legalize_changed $snapshot
+lassign [reroute_changed $snapshot $build_dir/5_4_eco_stuck.txt $reports/5_4_eco_drc.rpt $route_options] \
+    cells nets stuck steps seconds
+puts $report [format "%-28s %d" cells_added_or_resized $cells]
+puts $report [format "%-28s %d" nets_rerouted $nets]
+puts $report [format "%-28s %d" stuck_cells_rerouted $stuck]
+puts $report [format "%-28s %s" detailed_route_violations $steps]
+puts $report [format "%-28s %d s" detailed_route_time $seconds]
 
 # ----------------------------------------------------------------------
 # Filler and reports

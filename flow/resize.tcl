@@ -189,10 +189,6 @@ proc top_driver {pin_name} {
     return {}
 }
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
 # A later pass whose input meets setup, hold, the slew limit itself and
 # the bank inputs' slew changes nothing: no net is routed again.
 set_max_transition $slew_limit [current_design]
@@ -213,7 +209,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 source flow/${design}_route.tcl
 set_global_routing_layer_adjustment {*}$upper_layer_adjustment
+source flow/reroute.tcl
 remove_fillers
+set snapshot [layout_snapshot]
 global_route -start_incremental
 
 # The resizer may estimate the wires of the nets it touches, so the
@@ -420,77 +418,14 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percen
 # Legalization and routing of the changed nets
 # ----------------------------------------------------------------------
 
-set added {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    # A change of flavour keeps the footprint and the wires.
-    set footprint [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
-    if {[dict exists $before $name] && [regsub {_(R|L|SL)$} [dict get $before $name] {}] eq $footprint} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend added $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-# As in eco.tcl, the nets of cells noted by an earlier attempt whose
-# detailed route stopped on a pin are routed again too.
-set stuck_file $build_dir/5_5_resize_stuck.txt
-set stuck {}
-if {[file exists $stuck_file]} {
-    set channel [open $stuck_file]
-    set stuck [split [string trim [read $channel]] "\n"]
-    close $channel
-}
-set rerouted $added
-foreach name $stuck {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "$stuck_file: no cell $name"
-    }
-    lappend rerouted $inst
-}
-set touched {}
-foreach inst $rerouted {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts $report [format "  %-40s %d" cells_resized_or_added [llength $added]]
-puts $report [format "  %-40s %d" nets_rerouted [dict size $touched]]
-flush $report
-
-global_route -end_incremental -resistance_aware -allow_congestion
-if {[llength $added]} {
-    utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $reports/5_5_resize_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$stopped} {
-        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
-            error "detailed route stopped: $message"
-        }
-        set channel [open $stuck_file a]
-        puts $channel $inst_name
-        close $channel
-        puts "detailed route stopped at $inst_name; the stage runs again"
-        exit 3
-    }
-}
-puts $report [format "  %-40s %d" stuck_cells_rerouted [llength $stuck]]
+legalize_changed $snapshot
+lassign [reroute_changed $snapshot $build_dir/5_5_resize_stuck.txt $reports/5_5_resize_drc.rpt \
+             {-resistance_aware -allow_congestion}] cells nets stuck steps seconds
+puts $report [format "  %-40s %d" cells_resized_or_added $cells]
+puts $report [format "  %-40s %d" nets_rerouted $nets]
+puts $report [format "  %-40s %d" stuck_cells_rerouted $stuck]
+puts $report [format "  %-40s %s" detailed_route_violations $steps]
+puts $report [format "  %-40s %d s" detailed_route_time $seconds]
 
 # ----------------------------------------------------------------------
 # Filler

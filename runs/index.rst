@@ -38,6 +38,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 017 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 020 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 020 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
+022 bank  sign-off      +12.0 ps  0         +10.0 ps 0        0   4,275 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -92,3 +93,6 @@ The records are:
   flat timing, which made the final report's hold miss and hid a flat
   setup miss of 10.6 ps; the registered trace input and the exchange
   budget broken down.
+- 022_incremental_repair.rst: the routed repairs route only the nets that
+  they changed; the bank's repair of run 017 done again in 715 s at 4
+  threads, against 2,271 s at 8, and signed off (SIGNOFF PASS).
