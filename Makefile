@@ -307,3 +307,95 @@ ci-flow: bank-checks bank-abstract
 
 ci:
 	@THREADS=$(THREADS) scripts/ci.sh
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# HANDOFF_RUN and HANDOFF_COMMIT name the run that built BANK and TOP and
+# its commit, SIGNOFF_RUN and SIGNOFF_COMMIT those of the sign-off output
+# where it was made apart. The manifest gives each file's own.
+HANDOFF_DIR    ?= build/handoff
+SIGNOFF_DIR    ?= $(dir $(BANK))signoff
+handoff_stamps := $(HANDOFF_DIR)/.stamps
+handoff_logs   := $(HANDOFF_DIR)/logs
+handoff_work   := $(HANDOFF_DIR)/.work
+peak_dir       := $(handoff_work)/peak
+
+.PHONY: handoff-run handoff-bank handoff-top handoff-peak-ir handoff
+
+handoff-run:
+	@if [ -z "$(HANDOFF_RUN)" ] || ! git rev-parse -q --verify "$(HANDOFF_COMMIT)^{commit}" > /dev/null; then \
+	    echo "handoff: name the run that built BANK and TOP and its commit, as HANDOFF_RUN=017 HANDOFF_COMMIT=a901862" >&2; \
+	    exit 1; \
+	fi
+
+# Each mode and corner: one session writes the SDC from the project's,
+# another times the written file alone. $(1) level, $(2) build folder,
+# $(3) environment, $(4) inputs besides the database and SPEF
+define handoff_level
+	@for mode in func shift; do for corner in ss tt ff; do \
+	    name=$(1)_$${mode}_$$corner; \
+	    sdc=$(HANDOFF_DIR)/$(1)/sdc/$$name.sdc; \
+	    figures=$(handoff_work)/$$name.figures; \
+	    $(STAGE) $(handoff_stamps)/$$name.sdc $(handoff_logs)/$$name.sdc.log \
+	        "flow/handoff_sdc.tcl $(4) $(2)/6_final.odb $(2)/6_final.spef" "$$sdc $$figures" "" \
+	        env $(3) MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc HANDOFF_FIGURES=$$figures \
+	            $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
+	    $(STAGE) $(handoff_stamps)/$$name.timing $(handoff_logs)/$$name.timing.log \
+	        "flow/handoff_timing.tcl $(4) $(2)/6_final.odb $(2)/6_final.spef $$sdc $$figures" \
+	        "$(HANDOFF_DIR)/$(1)/timing/$$name.rpt" "" \
+	        env $(3) MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc HANDOFF_FIGURES=$$figures \
+	            HANDOFF_REPORT=$(HANDOFF_DIR)/$(1)/timing/$$name.rpt $(OPENROAD) flow/handoff_timing.tcl || exit 1; \
+	done; done
+	@$(STAGE) $(handoff_stamps)/$(1).netlist $(handoff_logs)/$(1).netlist.log \
+	    "flow/handoff_netlist.tcl flow/$(1)_config.tcl $(2)/6_final.odb" \
+	    "$(HANDOFF_DIR)/$(1)/netlist/$(1).v $(HANDOFF_DIR)/$(1)/netlist/$(1)_physical.v $(HANDOFF_DIR)/$(1)/grid/$(1)_grid.txt" "" \
+	    env $(3) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) $(OPENROAD) flow/handoff_netlist.tcl
+	@$(STAGE) $(handoff_stamps)/$(1).ports $(handoff_logs)/$(1).ports.log \
+	    "flow/handoff_ports.tcl $(4) $(2)/6_final.odb $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/sdc/$(1)_func_ss.sdc" \
+	    "$(handoff_work)/$(1)_ports_ss.tsv" "" \
+	    env $(3) PORTS_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(1)_func_ss.sdc PORTS_OUT=$(handoff_work)/$(1)_ports_ss.tsv \
+	        $(OPENROAD) flow/handoff_ports.tcl
+endef
+
+handoff-bank: handoff-run bank-views
+	$(call handoff_level,mcs_bank,$(BANK),$(bank_env),$(bank_scripts) $(bank_sdc))
+
+handoff-top: handoff-run top-views
+	$(call handoff_level,mcs_top,$(TOP),$(top_env),$(top_scripts) $(top_sdc) $(bank_views))
+
+# Static drop at the peak workload, on the sign-off window's power
+handoff-peak-ir: handoff-run bank-views top-views
+	@$(STAGE) $(handoff_stamps)/peak_power_bank $(handoff_logs)/peak_power_bank.log \
+	    "scripts/peak_power.tcl constraints/mcs_bank_func.sdc $(BANK)/6_final.odb $(BANK)/6_final.spef" \
+	    "$(peak_dir)/power/mcs_bank/exchange_instances.tsv" "" \
+	    env PEAK_LEVEL=bank PEAK_DB=$(BANK)/6_final.odb PEAK_POWER_OUT=$(peak_dir)/power/mcs_bank \
+	        $(OPENROAD) scripts/peak_power.tcl
+	@$(STAGE) $(handoff_stamps)/peak_ir_bank $(handoff_logs)/peak_ir_bank.log \
+	    "scripts/peak_ir.tcl signoff/mcs_bank.toml $(BANK)/6_final.odb $(SIGNOFF_DIR)/mcs_bank/report.json \
+	     $(SIGNOFF_DIR)/mcs_bank/power/instances.tsv $(peak_dir)/power/mcs_bank/exchange_instances.tsv" \
+	    "$(peak_dir)/mcs_bank/report.txt" "" \
+	    env PEAK_LEVEL=bank PEAK_DB=$(BANK)/6_final.odb PEAK_SIGNOFF=$(SIGNOFF_DIR)/mcs_bank \
+	        PEAK_EXCHANGE=$(peak_dir)/power/mcs_bank/exchange_instances.tsv PEAK_IR_OUT=$(peak_dir)/mcs_bank \
+	        $(OPENROAD) scripts/peak_ir.tcl
+	@$(STAGE) $(handoff_stamps)/peak_power_top $(handoff_logs)/peak_power_top.log \
+	    "scripts/peak_power.tcl constraints/mcs_top_func.sdc $(TOP)/6_final.odb $(TOP)/6_final.spef $(BANK)/mcs_bank_tt.lib" \
+	    "$(peak_dir)/power/mcs_top/exchange_instances.tsv" "" \
+	    env PEAK_LEVEL=top PEAK_DB=$(TOP)/6_final.odb BANK_LIB=$(BANK)/mcs_bank_tt.lib \
+	        PEAK_POWER_OUT=$(peak_dir)/power/mcs_top $(OPENROAD) scripts/peak_power.tcl
+	@$(STAGE) $(handoff_stamps)/peak_ir_top $(handoff_logs)/peak_ir_top.log \
+	    "scripts/peak_ir.tcl flow/mcs_top_config.tcl signoff/mcs_top_bumps.toml $(TOP)/6_final.odb \
+	     $(SIGNOFF_DIR)/mcs_top/report.json $(SIGNOFF_DIR)/mcs_top/power/instances.tsv $(SIGNOFF_DIR)/mcs_bank/report.json \
+	     $(peak_dir)/mcs_bank/peak_instances.tsv $(peak_dir)/power/mcs_top/exchange_instances.tsv" \
+	    "$(peak_dir)/mcs_top/report.txt" "" \
+	    env PEAK_LEVEL=top PEAK_DB=$(TOP)/6_final.odb PEAK_SIGNOFF=$(SIGNOFF_DIR)/mcs_top \
+	        PEAK_BANK_SIGNOFF=$(SIGNOFF_DIR)/mcs_bank PEAK_BANK_IR=$(peak_dir)/mcs_bank/peak_instances.tsv \
+	        PEAK_EXCHANGE=$(peak_dir)/power/mcs_top/exchange_instances.tsv PEAK_BUMPS=signoff/mcs_top_bumps.toml \
+	        PEAK_IR_OUT=$(peak_dir)/mcs_top $(OPENROAD) scripts/peak_ir.tcl
+
+# Copies, the comparison with sign-off, the views check and the manifest
+handoff: handoff-bank handoff-top handoff-peak-ir
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	    SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_COMMIT=$(SIGNOFF_COMMIT) \
+	    BANK=$(BANK) TOP=$(TOP) scripts/handoff.sh

@@ -6,7 +6,13 @@
 # Drive and load
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model is written with flow_clock_undriven set, since a
+# driver on a clock port would be counted into every arc of the model.
+set driven_inputs [all_inputs]
+if {[info exists ::flow_clock_undriven] && $::flow_clock_undriven} {
+    set driven_inputs [delete_from_list $driven_inputs [get_ports {clk pclk}]]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 # The bank's Liberty view sets no slew limit on its pins, so a net into a

@@ -17,6 +17,12 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 
+# The model adds the load on each output to its arcs, so the parasitics
+# are read again without the SDC's output load, which they would
+# otherwise carry as well (12 ps on the bank's scan_out[15] at SS).
+set_load 0 [all_outputs]
+read_spef $build_dir/6_final.spef
+
 set corner [string tolower $flow_corners]
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
