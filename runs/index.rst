@@ -96,3 +96,7 @@ The records are:
 - 022_incremental_repair.rst: the routed repairs route only the nets that
   they changed; the bank's repair of run 017 done again in 715 s at 4
   threads, against 2,271 s at 8, and signed off (SIGNOFF PASS).
+- 023_handoff.rst: the hand-off views of run 017's build; the views check
+  finds the bank's output arcs and the top's arcs off by up to 12 and 23
+  ps, which the flow's views now correct, and the top's maximum clock-tree
+  arc wrong.
