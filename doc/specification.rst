@@ -465,8 +465,10 @@ edge, 30 um from the middle of the spine. Every path of the tree is
 therefore 194 + 141 + 70.5 + 30 = 435.5 um long. Each branch leaves the
 centre through a buffer of its own, so that no trunk net is longer than one
 branch, and the trunk's buffers are fixed in place. The trunk nets are
-routed at double width and double spacing, except the leaf nets from the
-last buffers to the bank pins, which are 30 um long.
+routed at 0.16 um and double spacing on M6 and M7, except the leaf nets from
+the last buffers to the bank pins, which are 30 um long. Where the trunk
+climbs to its buffers on M4 and M5 it keeps the minimum width at double
+spacing, because a wider wire there is outside the layers' width table.
 
 The top's own flip-flops are split into six regions: the spine beside each
 of the four bank columns, the south row's channels and edge, and the north
@@ -654,6 +656,18 @@ optimistic, so the top's last repair is chosen by flat timing: the top's
 combinational cells on paths under 10 ps of flat setup slack at SS take
 the SLVT flavour of the same footprint, unless that leaves a path under
 10 ps of hold at FF (run 016: 255 cells, flat setup from -6.3 to +10.1 ps).
+
+11.4 Routed repair
+------------------
+
+After detailed routing, slew and hold are repaired on the extracted
+layout, and at the top setup and slew again in passes, each on the
+extraction of the one before. A repair routes only the nets that it
+changed: a net keeps its wires unless its terminals changed or one of its
+cells was added, resized or moved, and the router's first step routes only
+the nets without wires. A change of threshold flavour keeps the footprint
+and the wires. On the bank this took the repair from 2,271 s to 715 s with
+half the threads, and one net's wires changed (run 022).
 
 12. Scan
 ========

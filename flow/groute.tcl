@@ -5,12 +5,15 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 
-# The tree is built, so the port budgets count from the registers' mean
-# clock arrival.
-set ::clock_tree_built 1
-read_design_db $build_dir/5_cts.odb
-
+read_db $build_dir/5_cts.odb
 set_flow_rc
+
+# The tree is built, so the port budgets count from the registers' mean
+# clock arrival. The SDC follows the placement estimate, so that its
+# reference register is picked on the tree's wired arrivals.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # A level's own global-route settings, where it has them
@@ -41,12 +44,6 @@ if {[info exists first_route_iterations]} {
 global_route -guide_file $build_dir/route.guide {*}$first_route_options \
     -congestion_report_file $reports/5_1_groute_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
-
-# The port budgets' reference register is taken again on the routed
-# estimate's clock arrivals.
-read_constraints
-set_propagated_clock [all_clocks]
-hold_test_pins
 set report [open $reports/5_1_groute.txt w]
 foreach corner $flow_corners {
     set scene [sta::find_scene $corner]
@@ -61,7 +58,17 @@ foreach corner $flow_corners {
 # Routed wires came out longer than the global route's, and a buffer with
 # 36 loads then missed the slew limit by 4% at sign-off, so repair keeps a
 # fifth of the limit in hand.
-global_route -start_incremental
+#
+# At the top the incremental router stopped in repair_design (GRT-0228,
+# an edge at 100 times its capacity) right after it had taken the clock
+# trunk's non-default rule off a net to relieve congestion, in run 021,
+# whose first route had no overflow. There the repairs are made on the
+# first route's estimate, with changed nets estimated from placement,
+# and the level is then routed again from the start.
+set incremental [expr {![info exists full_reroute_after_repair] || !$full_reroute_after_repair}]
+if {$incremental} {
+    global_route -start_incremental
+}
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
@@ -70,13 +77,15 @@ detailed_placement
 # At the top the incremental route after repair ended in overflow in run
 # 008 where the first route had none. It is let through to detailed
 # routing, which has the real tracks, and its report is kept.
-global_route -end_incremental -congestion_report_file $reports/5_1_groute_congestion_final.rpt \
-    -allow_congestion {*}$route_options
+if {$incremental} {
+    global_route -end_incremental -congestion_report_file $reports/5_1_groute_congestion_final.rpt \
+        -allow_congestion {*}$route_options
+} else {
+    global_route -guide_file $build_dir/route.guide -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $reports/5_1_groute_congestion_final.rpt -verbose {*}$route_options
+}
 global_connect
 estimate_parasitics -global_routing
-read_constraints
-set_propagated_clock [all_clocks]
-hold_test_pins
 
 # ----------------------------------------------------------------------
 # Reports

@@ -9,3 +9,10 @@
 # after 10 rounds with its report kept.
 set upper_layer_adjustment {M4-M7 0.15}
 set first_route_iterations 10
+
+# In run 021 the incremental router stopped in repair_design (GRT-0228,
+# an edge at 100 times its capacity) right after it had taken the clock
+# trunk's non-default rule off a net, where the first route had no
+# overflow. The top is therefore routed again from the start after its
+# repairs.
+set full_reroute_after_repair 1

@@ -38,6 +38,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 017 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 020 bank  sign-off      +10.2 ps  0         +10.3 ps 0        0   4,275 um2
 020 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
+021 top   fill          -82.6 ps  -11.18 ns -56.5 ps 0        0   5,237 um2
 022 bank  sign-off      +12.0 ps  0         +10.0 ps 0        0   4,275 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
@@ -93,6 +94,10 @@ The records are:
   flat timing, which made the final report's hold miss and hid a flat
   setup miss of 10.6 ps; the registered trace input and the exchange
   budget broken down.
+- 021_top_route_changes.rst: the top rebuilt with its port registers at
+  their pins, stopped in its first routed repair; the incremental router's
+  stop in global route worked round, the trunk's rectangle faults removed
+  (detailed route 4,472 s against 10,440 s), and the trunk 40 ps slower.
 - 022_incremental_repair.rst: the routed repairs route only the nets that
   they changed; the bank's repair of run 017 done again in 715 s at 4
   threads, against 2,271 s at 8, and signed off (SIGNOFF PASS).

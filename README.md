@@ -34,11 +34,18 @@ conditions are not met on it:
   longer than a working session.
 
 The flow at this commit corrects the read order in every stage, holds the
-trace and challenge port registers at their pins, widens the exchange mux
-strips, estimates wires with the layer capacitance fitted to run 017's
-extraction, and runs the bank's sign-off beside the top's build. Its first
-build of the top (run 021) had not finished when this was written, so no
-`make signoff` of this commit has run, and every measured figure below
+trace and challenge port registers at their pins, estimates wires with the
+layer capacitance fitted to run 017's extraction, routes only the changed
+nets in the routed repairs (run 022: the bank's repair in 715 s at 4
+threads against 2,271 s at 8, signed off), keeps the clock trunk's wide
+rule off M4 and M5, routes the top again from the start after its
+repairs at global route, writes the views without the output load and
+clock driver that run 017's views counted twice (run 023), and runs the
+bank's sign-off beside the top's build. Its build of the top (run 021)
+routed in 4,472 s against 10,440 s, but was stopped in its first routed
+repair: the trunk at minimum width on M5 reaches the bank pins 40 ps later
+than run 017's, and on the extraction `poly_ready` misses setup by 82.6 ps.
+No `make signoff` of this commit has run, and every measured figure below
 comes from run 017's layout. RTL freeze is declared at commit 0a0b2b9:
 later RTL changes need a reason from a report, a review or a failing test.
 
@@ -81,14 +88,21 @@ Open items:
   whose register stood in the spine 240 um from its pin behind three hold
   buffers (run 020). The flow now places the port registers at their pins;
   no build has shown the result yet.
-- A whole `make signoff` took about 11 hours (run 017). The detailed route
-  of the top spent 100 of its 172 minutes on its last 6 to 12 violations,
-  each routed repair routed the whole die again, and the second repair was
-  needed because the estimates before routing read 61 ps better than the
-  extracted layout. The flow now estimates with fitted layer capacitance,
-  widens the exchange strips that held 55% of the router's violations, and
-  runs the bank's sign-off beside the top's build. The repairs still route
-  the whole die.
+- A whole `make signoff` took about 11 hours (run 017). The top's detailed
+  route now takes 4,472 s, since its last violations were rectangle faults
+  on the trunk's wide M4 and M5 wires (run 021), and the routed repairs
+  route only the nets that they change (run 022). The trunk at minimum
+  width on M5 costs 40 ps of insertion, which must be won back before the
+  next build. The top's first routed repair still spent about 40 minutes
+  in the incremental global route (run 021), and the estimates before
+  routing still read the clock 45 to 100 ps early on the top's registers,
+  so no clean build has shown that the whole run fits a working session.
+- The bank's Liberty views of run 017 carry its output load twice (up to
+  12 ps on an output arc), so the top's sign-off judged paths launched in
+  a bank up to 12 ps late, optimistic for hold. Flat timing, which reads
+  the netlists, read +6.3 ps of hold on run 017. The flow now writes the
+  views without it (run 023). The top's maximum clock-tree arc, written
+  by OpenSTA, stays wrong in its view.
 - The exchange closes only with the threshold-flavour repair (255 cells,
   run 016). The corrected budget of the specification, section 8, rests on
   repeaters at most 100 um apart, SLVT mux cells and a 65 ps hold contract
@@ -156,3 +170,14 @@ The stages that build the layouts run at thread counts pinned in the
 the top's placement to global route, 14 for its detailed route and first
 routed repair, 10 for its second), since a stage's result can depend on
 its thread count; `THREADS` sets the rest.
+
+    make handoff HANDOFF_RUN=NNN HANDOFF_COMMIT=HASH
+
+collects the views of both signed-off levels under `build/handoff/` (GDS,
+LEF, Liberty at SS, TT and FF, netlists with and without physical cells,
+SPEF, a stand-alone SDC a mode and corner, timing reports, the window and
+peak-workload drops, the grid and, for the top, the bump map) with a
+manifest. It stops when a report disagrees with sign-off or when the views
+check (`scripts/check_views.py`: each Liberty at SS against its own timing,
+each LEF against its GDS) fails. The integration notes
+(`doc/integration.rst`) describe what each view holds.
