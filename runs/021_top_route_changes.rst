@@ -132,13 +132,19 @@ clock tree        9        847 s      694 s
 global route      9        1,487 s    2,359 s
 detailed route    14       10,440 s   4,472 s
 fill              14       75 s       70 s
-first repair      14       3,599 s    over 2,900 s, not ended
+first repair      14       3,599 s    stopped after about 3,600 s
 ================= ======== ========== ==========
 
 In the first routed repair, 364 slew buffers, 247 resized cells and 460
 hold buffers (most on the ``trc_data`` registers) were placed. The
 incremental global route of their nets then ran for about 40 minutes on
-one thread before the detailed route began.
+one thread before the detailed route began. The router's first step, which
+on the bank had routed only the nets without wires (run 022), then
+reported 18,487 violations, as many as run 017's reroute of the whole die
+(18,486). So at the top the kept wires were not kept, or not seen as
+routed, and the cause was not found. The changed-nets routing is
+therefore shown on the bank only, and the top's routed repairs are not
+yet faster.
 
 7. Not checked
 ==============

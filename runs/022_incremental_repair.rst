@@ -84,8 +84,10 @@ given to it.
 4. Not checked
 ==============
 
-The top's routed repairs use the same routing but had not run on a top
-when this was recorded. New wires are routed beside kept clock wires
+The top's routed repairs use the same routing. In run 021 the top's
+first routed repair reported 18,487 violations after the router's first
+step, as a reroute of the whole die does, so the saving has not been shown
+at the top. New wires are routed beside kept clock wires
 without the clock rule's double spacing, which the kit's rules do not
 require and sign-off does not judge. The sign-off figures are estimates,
 since the SRAM views are typical only.
