@@ -667,9 +667,10 @@ changed: a net keeps its wires unless its terminals changed or one of its
 cells was added, resized or moved, and the router's first step routes only
 the nets without wires. A change of threshold flavour keeps the footprint
 and the wires. On the bank this took the repair from 2,271 s to 715 s with
-half the threads, and one net's wires changed (run 022). At the top the
-router's first step still routed the whole die (run 021), so this holds for
-the bank only.
+half the threads, and one net's wires changed (run 022). At the top each
+router step searches the whole die in about 12 minutes, and a repair of
+1,071 cells still met 18,487 violations (run 021), so the top's repairs
+are kept small by closing timing before routing.
 
 12. Scan
 ========

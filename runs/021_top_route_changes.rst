@@ -141,10 +141,19 @@ incremental global route of their nets then ran for about 40 minutes on
 one thread before the detailed route began. The router's first step, which
 on the bank had routed only the nets without wires (run 022), then
 reported 18,487 violations, as many as run 017's reroute of the whole die
-(18,486). So at the top the kept wires were not kept, or not seen as
-routed, and the cause was not found. The changed-nets routing is
-therefore shown on the bank only, and the top's routed repairs are not
-yet faster.
+(18,486), and the run was stopped there.
+
+A scratch session on the same fill database then added one buffer to the
+net of ``run_busy_reg`` and routed it with the top's route settings. One
+cell and two nets changed, the 40,132 other wires were kept, and the
+router's steps read 8, 4 and 0 violations in 1,491 s at 14 threads, of
+which the first two steps, each a search of the whole die, took 12 and 11
+minutes. The kept wires therefore hold at the top too. The 18,487
+violations of the real repair are taken to come from its 1,071 new and
+resized cells, most of them hold buffers crowded around the ``trc_data``
+registers in the spine. That was inferred from the two runs, not shown.
+At the top a routed repair costs at least about 25 minutes of routing,
+and it stays long while the repair has so much to do.
 
 7. Not checked
 ==============

@@ -85,9 +85,10 @@ given to it.
 ==============
 
 The top's routed repairs use the same routing. In run 021 the top's
-first routed repair reported 18,487 violations after the router's first
-step, as a reroute of the whole die does, so the saving has not been shown
-at the top. New wires are routed beside kept clock wires
+first routed repair, with 1,071 new and resized cells, reported 18,487
+violations after the router's first step. One buffer added on the same
+database was routed in 1,491 s with every other wire kept, so at the top
+the saving depends on how much the repair changes. New wires are routed beside kept clock wires
 without the clock rule's double spacing, which the kit's rules do not
 require and sign-off does not judge. The sign-off figures are estimates,
 since the SRAM views are typical only.

@@ -37,7 +37,7 @@ The flow at this commit corrects the read order in every stage, holds the
 trace and challenge port registers at their pins, estimates wires with the
 layer capacitance fitted to run 017's extraction, routes only the changed
 nets in the routed repairs (run 022: the bank's repair in 715 s at 4
-threads against 2,271 s at 8, signed off; not yet effective at the top), keeps the clock trunk's wide
+threads against 2,271 s at 8, signed off; at the top only as fast as the repair is small), keeps the clock trunk's wide
 rule off M4 and M5, routes the top again from the start after its
 repairs at global route, writes the views without the output load and
 clock driver that run 017's views counted twice (run 023), and runs the
@@ -91,9 +91,10 @@ Open items:
 - A whole `make signoff` took about 11 hours (run 017). The top's detailed
   route now takes 4,472 s, since its last violations were rectangle faults
   on the trunk's wide M4 and M5 wires (run 021), and the routed repairs
-  route only the nets that they change on the bank (run 022), but at the
-  top the router's first step still found 18,487 violations, as in a
-  reroute of the whole die, for a cause not yet found. The trunk at minimum
+  route only the nets that they change (run 022). At the top one added
+  buffer was routed in 1,491 s with every other wire kept, but the first
+  routed repair of run 021 changed 1,071 cells and met 18,487 violations,
+  as a reroute of the whole die does. The trunk at minimum
   width on M5 costs 40 ps of insertion, which must be won back before the
   next build. The top's first routed repair also spent about 40 minutes
   in the incremental global route (run 021), and the estimates before
