@@ -58,8 +58,8 @@ R5   The APB handshake broke on       serious  Register file in ``pclk``,       
 R6   A synchronous reset never        serious  The enable of every clock gate   gatesim (random and
      reached registers behind a                is forced on during reset.       all-ones starts),
      closed clock gate.                                                         four-state reset
-                                                                                simulation (not
-                                                                                built yet)
+                                                                                simulation
+                                                                                (``reset_x.py``)
 R7   The ports accepted transfers     serious  Ready and valid are gated by     reset_core
      while their logic was in reset.           the synchronized reset, the      (assertions in
                                                ports open only after the last   every run)

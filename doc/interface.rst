@@ -20,7 +20,8 @@ partition ``mcs_bank``.
 2. Ports of mcs_top
 ===================
 
-All ports are synchronous to the clock named in the table. A transfer on a
+Both clocks are specified at their rated periods. All ports are
+synchronous to the clock named in the table. A transfer on a
 valid/ready port completes at a rising edge at which both valid and ready are
 high. The ports of ``mcs_top`` are listed below.
 
@@ -149,7 +150,7 @@ listed below.
 Offset  Name        Access Content
 ======= =========== ====== ===========================================
 0x000   ID          R      constant 0x4D435331
-0x004   CTRL        W      bit 0 START, reads as 0
+0x004   CTRL        W      bit 0 START, bits 31:1 ignored, reads as 0
 0x008   STATUS      R      run state, read from the core
 0x00C   GROUP_MAP   RW     bank of each address group
 ======= =========== ====== ===========================================
@@ -170,7 +171,8 @@ Bits   Field    Meaning
 1      DONE     the last run sent its final beat without error
 3:2    reserved reads 0
 7:4    ERROR    error code of the last run, 0 for none
-11:8   ROUND    round in progress, 0 in intake, 13 after the final fold
+11:8   ROUND    round in progress, 0 in intake, 13 after the final fold,
+                kept after DONE or an error until the next START or ``rst_n``
 31:12  reserved reads 0
 ====== ======== ================================================
 
@@ -207,7 +209,8 @@ START, run in progress            PSLVERR, the run continues
 STATUS read                       STATUS, OKAY
 GROUP_MAP write, core idle        register written, OKAY
 GROUP_MAP write, run in progress  PSLVERR, register unchanged
-any of the three, core in reset   PSLVERR, PRDATA 0, nothing reaches the core
+any of the three, core in reset   PSLVERR, PRDATA 0, no lasting effect: a run
+                                  that it started is abandoned by the reset
 CTRL write with START clear       OKAY, no effect, no handshake
 ID or STATUS write                OKAY, no effect
 ID, GROUP_MAP or CTRL read        local, OKAY
@@ -216,11 +219,14 @@ ID, GROUP_MAP or CTRL read        local, OKAY
 The core counts as in reset from the moment its synchronized reset is seen
 in the ``pclk`` domain, whether that happens before the request, between
 request and acknowledge, or in the same cycle as the acknowledge. An access
-that meets the core in reset never reaches it: the core ignores a request
-that it finds high when it leaves reset, and takes a new one only after it
-has seen the request low. After its own reset the ``pclk`` side makes a new
-request only once it sees the acknowledge low. Each side clears its own
-handshake registers in its own reset, whatever the state of the other side.
+whose acknowledge is not yet seen in the ``pclk`` domain when the core reset
+is seen there ends with PSLVERR. Otherwise it ends with the core's answer.
+An access that meets the core in reset has no lasting effect: a run that it
+started is abandoned by the reset. The core ignores a request that it finds
+high when it leaves reset, and takes a new one only after it has seen the
+request low. After its own reset the ``pclk`` side makes a new request only
+once it sees the acknowledge low. Each side clears its own handshake
+registers in its own reset, whatever the state of the other side.
 
 8. Input errors
 ===============
@@ -260,10 +266,11 @@ reset tree and one register stage in each bank (and in the top for its own
 logic). Every control flip-flop (state, counters, valid bits and enables)
 has a synchronous reset. Datapath registers have none and hold unknown
 values until they are first loaded, so ``poly_data`` is unknown after reset
-until the first beat is offered. ``presetn`` passes a
-two-stage synchronizer in the ``pclk`` domain. Both clocks must run while
-their reset is low. In ``test_mode`` the synchronizers and tree stages are
-bypassed and every internal reset follows its pin.
+until the first beat is offered. ``presetn`` passes a two-stage
+synchronizer in the ``pclk`` domain. Both clocks must run while their reset
+is low. ``pclk`` may stop while no APB access is in progress. In
+``test_mode`` the synchronizers and tree stages are bypassed and every
+internal reset follows its pin.
 
 9.2 Edges at the ports
 ----------------------
@@ -282,10 +289,10 @@ core logic in reset                      from edge 5 after the fall
 first possible transfer                  edge 6 after the rise
 ======================================== ======================================
 
-After ``presetn`` is sampled low at a ``pclk`` edge (edge 1), ``apb_pready``
-is low from edge 2 on and the APB logic is reset from edge 3. After
-``presetn`` is sampled high, an access whose setup phase comes at edge 3 or
-later is served.
+After ``presetn`` is sampled low at a ``pclk`` edge (edge 1), an access can
+complete up to edge 2 and never from edge 3, at which the APB logic is
+reset. After ``presetn`` is sampled high, an access whose setup phase comes
+at edge 3 or later is served.
 
 9.3 Minimum lengths
 -------------------
@@ -308,9 +315,11 @@ Reset          Effect
 ============== =================================================================
 rst_n alone    The run in progress is abandoned, the banks and the top's core
                logic are cleared, a trace drop in progress is cleared and STATUS
-               reads 0. GROUP_MAP keeps its value. An access waiting for the core
-               ends with PSLVERR. The trace source and the transcript unit must be
-               reset with ``rst_n``, so that neither resumes a stream in the middle.
+               reads 0. GROUP_MAP keeps its value. An access whose acknowledge
+               is not yet seen in the ``pclk`` domain when the core reset is
+               seen there ends with PSLVERR, otherwise with the core's answer.
+               The trace source and the transcript unit must be reset with
+               ``rst_n``, so that neither resumes a stream in the middle.
 presetn alone  The register file returns to its reset values (GROUP_MAP to the
                identity) and an access in progress is abandoned. A run in
                progress continues with its own copy of the map and ends normally.
@@ -389,20 +398,23 @@ Code Name    Action
 ==== ======= ====================================================================
 1    EVAL    Evaluate the pairs of round ``cmd_round``, then send the sum beats:
              round 1 sends the bank's share of the claim, s(0) and s(2);
-             other rounds send s(0) and s(2). Done after the last beat.
+             other rounds send s(0) and s(2). Done with the last beat.
 2    FOLD    Fold the pairs of round ``cmd_round`` with the last challenge that
              ``chl_valid`` delivered. Done after the last write has landed.
 3    XCHG    Send the bank's entries of both tables through the exchange and
              store the partner's (address rounds 10 to 12 only). Done after
              both incoming entries are written.
 4    FINAL   Send the bank's final Inc and Rv entries as two sum beats. Done
-             after the second beat.
-5    ABORT   Stop at once. No further beat, exchange transfer or done pulse.
+             with the second beat.
+5    ABORT   Stop at once. A beat, exchange transfer or done pulse can still
+             appear in the cycle after the ABORT, none later.
 ==== ======= ====================================================================
 
 Intake needs no command: every ``trc_valid`` beat is written at once to word
 ``trc_addr`` of every table and of the address memory. The top sends
-``chl_valid`` at least one cycle before the FOLD that uses it.
+``chl_valid`` at least one cycle before the FOLD that uses it. After ABORT,
+intake may begin in the next cycle, and the next command follows a new
+intake.
 
 12.3 Exchange
 -------------
@@ -443,7 +455,11 @@ early challenge, beats not yet accepted     waits until the round's beats have
                                             been accepted
 two faults in one beat                      the lower code is reported
 fault in a later beat after an error        ignored, the first error stands
-``rst_n`` during an access to the core      PSLVERR, nothing reaches the core
+``rst_n`` during an access to the core      PSLVERR if the core reset is seen
+                                            in the ``pclk`` domain before the
+                                            acknowledge, else the core's answer.
+                                            No lasting effect: a run that it
+                                            started is abandoned by the reset
 ``presetn`` during a run                    the run continues with its copied map
 intake write and fold on one SRAM word      cannot meet, intake precedes round 1
 fold read and fold write in one bank SRAM   never in one cycle, the write goes

@@ -238,8 +238,10 @@ pclk    pclk     10 ns, async      10 ns
 
 Uncertainty is 30 ps for setup and 8 ps for hold on every clock in both
 modes. In ``func`` mode ``scan_en`` and ``test_mode`` are 0, and in
-``shift`` mode both are 1. Reset paths and their edges are given in the
-interface document, section 9.
+``shift`` mode both are 1. Scan capture holds ``test_mode`` at 1 and
+``scan_en`` at 0. Every internal reset then follows its pin, so the logic is
+reset at edge 1. Reset paths and their edges are given in the interface
+document, section 9.
 
 The ``clk`` and ``pclk`` domains meet only in the handshake of the register
 file. The request, the core's reset state and the acknowledge each cross
