@@ -90,15 +90,14 @@ foreach entry $bank_pins {
 # resistance over its length. The leaf nets, 30 um to each bank pin,
 # keep the default rule: at the north banks' clock pins their wide vias
 # were shorted to the M6 VDD strap beside the pin. The kit's rules forbid
-# a width at an even multiple of the minimum, which 0.128 um was on M6 and
-# M7, so those take 0.16 um from the layers' width table. On M4 and M5,
-# where the trunk only climbs to its buffers, 0.072 um is outside the
-# width table, and the router's last 6 violations in run 017, worked on
-# for 27 of its iterations, were rectangle-only faults on those wires:
-# there the trunk keeps the minimum width and only the wider spacing.
+# a width outside each layer's width table. Run 017's 0.072 um on M4 and
+# M5 was outside it, and the router's last violations were rectangle-only
+# faults on those wires. At the minimum width the climb from the south
+# edge on M5 reached the bank pins 40 ps later. Every layer therefore takes
+# the first wide entry of its width table.
 create_ndr -name clock_trunk \
     -spacing {M4 0.144 M5 0.144 M6 0.256 M7 0.256} \
-    -width   {M6 0.160 M7 0.160}
+    -width   {M4 0.120 M5 0.120 M6 0.160 M7 0.160}
 foreach net $trunk_nets {
     if {$net ni [dict values $leaf_nets]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
