@@ -66,7 +66,8 @@
       "+test=reset_apb_race +seed=8",
       "+test=reset_apb +seed=9",
       "+test=registers +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=reset_run_race +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

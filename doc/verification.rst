@@ -32,6 +32,9 @@ reset_core       ``rst_n`` alone in intake, in a round and with beats
                  waiting, at the minimum length and longer
 reset_apb_race   the fall of ``rst_n`` in every ``clk`` cycle of a STATUS
                  read, a START and a GROUP_MAP write
+reset_run_race   the fall of ``rst_n`` in every ``clk`` cycle of a START, a
+                 GROUP_MAP write and a STATUS read made during a run in
+                 intake, with a new run started after each reset
 reset_apb        ``presetn`` alone in a run, both resets in a run and
                  during a START access
 registers        offsets, ignored bits, local accesses with the core in
@@ -42,6 +45,12 @@ test_mode        a short run with the reset bypass on
 In every run the testbench asserts that no transfer completes on the trace,
 challenge or polynomial port from edge 4 after ``rst_n`` falls to edge 5
 after it rises, and that no APB transfer completes while ``presetn`` is low.
+
+The run reset_run_race fails on the current RTL. When ``rst_n`` falls 6 to
+26 ``clk`` periods after the setup phase, START and the GROUP_MAP write end
+OKAY, the GROUP_MAP write changes the register, and the STATUS read ends OKAY
+with PRDATA 0. Each of these accesses must end with PSLVERR, and the STATUS
+read may instead return 0x001 with OKAY.
 
 The workload run gives ``FIGURE pair_cycles 36``, ``FIGURE cycles 19501`` and
 the window of the densest power, from the acceptance of challenge 1 to the

@@ -196,6 +196,7 @@ module mcs_tb;
   int           race_error     = 0;
   int           race_first     = 0;
   int           race_last      = 0;
+  int           race_wrong     = 0;
 
   // ----------------------------------------------------------------------
   // Helpers
@@ -1280,22 +1281,29 @@ module mcs_tb;
   // reset_apb_race: rst_n falls in every clk cycle of an access to the core
   // ----------------------------------------------------------------------
 
-  task automatic race_step(int kind, int offset);
-    logic [31:0] map_a  = map_of(32'h0123_4567);
-    logic [31:0] map_b  = map_of(32'h6305_2741);
-    logic [31:0] wvalue = (race_map == map_a) ? map_b : map_a;
-    logic [31:0] rdata;
-    bit          error;
-    bit          abandoned;
-    real         target;
-    int          lead   = 4 + int'($ceil(-offset * clk_period / PCLK_PERIOD));
-    real         fall   = 0.0;
-    real         rise   = 0.0;
-    bit          must_ok;
-    bit          must_fail;
+  function automatic logic [31:0] other_map(logic [31:0] map);
+    logic [31:0] map_a = map_of(32'h0123_4567);
+    logic [31:0] map_b = map_of(32'h6305_2741);
+    return (map == map_a) ? map_b : map_a;
+  endfunction
 
-    if (kind == 1)
-      arm_run(WORKLOAD);
+  // kind 0 reads STATUS, 1 writes START, 2 writes GROUP_MAP
+  task automatic core_access(input int kind, input logic [31:0] map,
+                             output logic [31:0] rdata, output bit error, output bit abandoned);
+    case (kind)
+      0:       apb_access(1'b0, ADDR_STATUS, '0, rdata, error, abandoned);
+      1:       apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, error, abandoned);
+      default: apb_access(1'b1, ADDR_MAP, map, rdata, error, abandoned);
+    endcase
+  endtask
+
+  // rst_n falls offset clk periods after the setup phase, for the minimum length
+  task automatic race_access(input int kind, input logic [31:0] map, input int offset,
+                             output logic [31:0] rdata, output bit error, output bit abandoned,
+                             output real fall, output real rise);
+    real target;
+    int  lead = 4 + int'($ceil(-offset * clk_period / PCLK_PERIOD));
+
     // the access has its setup phase at pclk edge lead + 2 from here
     if (lead < 4)
       lead = 4;
@@ -1304,11 +1312,7 @@ module mcs_tb;
     fork
       begin
         repeat (lead) @(posedge pclk);
-        case (kind)
-          0:       apb_access(1'b0, ADDR_STATUS, '0, rdata, error, abandoned);
-          1:       apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, error, abandoned);
-          default: apb_access(1'b1, ADDR_MAP, wvalue, rdata, error, abandoned);
-        endcase
+        core_access(kind, map, rdata, error, abandoned);
       end
       begin
         #(target - $realtime);
@@ -1322,6 +1326,21 @@ module mcs_tb;
         rise  = $realtime;
       end
     join
+  endtask
+
+  task automatic race_step(int kind, int offset);
+    logic [31:0] wvalue = other_map(race_map);
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    real         fall   = 0.0;
+    real         rise   = 0.0;
+    bit          must_ok;
+    bit          must_fail;
+
+    if (kind == 1)
+      arm_run(WORKLOAD);
+    race_access(kind, wvalue, offset, rdata, error, abandoned, fall, rise);
 
     // The pclk side sees a change of the core reset a pclk period after it
     // at the earliest, and 4 clk edges plus 2 pclk periods after it at the
@@ -1394,6 +1413,118 @@ module mcs_tb;
 
     check_status_zero("after the sweep");
     sources_reset();
+    queue_trace(MIXED);
+    start_run(MIXED);
+    start_feeder(MIXED, FEED_NOW, 1, 0);
+    wait_beats(3, "START after the sweep");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_run_race: rst_n falls in every clk cycle of an access in a run
+  // ----------------------------------------------------------------------
+
+  // The trace is offered in one cycle of ten, so the run is still in intake
+  // (STATUS 0x001) when the access reaches the core.
+  task automatic start_slow_run();
+    queue_trace(WORKLOAD);
+    trace_gap_pct = 90;
+    start_run(WORKLOAD);
+  endtask
+
+  // A wrong answer is counted and shown rather than ending the test, so that
+  // one run lists every offset that misses.
+  task automatic run_race_step(int kind, int offset, string what);
+    logic [31:0] wvalue = other_map(race_map);
+    logic [31:0] rdata;
+    logic [31:0] map;
+    bit          error;
+    bit          map_error;
+    bit          abandoned;
+    real         fall   = 0.0;
+    real         rise   = 0.0;
+    real         delay;
+    string       wrong  = "";
+
+    start_slow_run();
+    race_access(kind, wvalue, offset, rdata, error, abandoned, fall, rise);
+    sources_reset();
+    delay = fall - apb_setup_time;
+
+    // answer of the access
+    if (abandoned)
+      wrong = "access abandoned";
+    else if (error && rdata !== '0)
+      wrong = $sformatf("PSLVERR with PRDATA %h", rdata);
+    else if (kind != 0 && !error)
+      wrong = "OKAY";
+    else if (kind == 0 && !error && rdata !== 32'h001)
+      wrong = $sformatf("OKAY with PRDATA %h", rdata);
+
+    wait_ns(CORE_SETTLE_NS);
+    check_status_zero({what, ", STATUS after the reset"});
+    if (kind == 2) begin
+      apb_read(ADDR_MAP, map, map_error);
+      if (map_error)
+        fail("GROUP_MAP read gives PSLVERR");
+      if (map !== race_map)
+        wrong = {wrong, (wrong == "") ? "" : ", ", $sformatf("GROUP_MAP %h, was %h", map, race_map)};
+      race_map = map;
+    end
+
+    if (error)
+      race_error++;
+    else
+      race_okay++;
+    if (wrong != "") begin
+      race_wrong++;
+      $display("reset_run_race: %s, offset %0d, rst_n fell %0.3f ns after the setup phase: %s",
+               what, offset, delay, wrong);
+    end
+  endtask
+
+  task automatic test_reset_run_race();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit          error;
+    bit          abandoned;
+    real         length = 0.0;
+    int          last_offset;
+    int          wrong [3];
+    string       names [3] = '{"STATUS read", "START", "GROUP_MAP write"};
+
+    // answers and length of each access in a run
+    start_slow_run();
+    for (int kind = 0; kind < 3; kind++) begin
+      expected = (kind == 0) ? 32'h001 : 32'h000;
+      core_access(kind, other_map(race_map), rdata, error, abandoned);
+      if (abandoned || error !== (kind != 0) || rdata !== expected)
+        fail($sformatf("%s in a run gives PSLVERR %b, PRDATA %h", names[kind], error, rdata));
+      if (apb_end_time - apb_setup_time > length)
+        length = apb_end_time - apb_setup_time;
+    end
+    expect_read(ADDR_MAP, race_map, 1'b0, "GROUP_MAP after a write in a run");
+    core_reset_pulse(CORE_RESET_MIN);
+    sources_reset();
+    wait_ns(CORE_SETTLE_NS);
+    last_offset = int'(length / clk_period) + 3;
+    $display("reset_run_race: access length %0.3f ns in a run, rst_n falls from 0 to %0d clk periods after the setup phase",
+             length, last_offset);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      race_okay  = 0;
+      race_error = 0;
+      race_wrong = 0;
+      for (int offset = 0; offset <= last_offset; offset += race_stride)
+        run_race_step(kind, offset, names[kind]);
+      wrong[kind] = race_wrong;
+      $display("reset_run_race: %s, %0d OKAY, %0d PSLVERR, %0d wrong",
+               names[kind], race_okay, race_error, race_wrong);
+    end
+    if (wrong.sum() > 0)
+      fail($sformatf("wrong answers with rst_n in the access: %0d STATUS read, %0d START, %0d GROUP_MAP write",
+                     wrong[0], wrong[1], wrong[2]));
+
+    check_status_zero("after the sweep");
     queue_trace(MIXED);
     start_run(MIXED);
     start_feeder(MIXED, FEED_NOW, 1, 0);
@@ -1599,7 +1730,8 @@ module mcs_tb;
     $display("%s: seed %0d, clk %0.4f ns, pclk phase %0.3f ns", test_name, seed, clk_period, pclk_phase);
 
     if (!(test_name inside {"basic", "workload", "backpressure", "groupmap", "claim", "errors",
-                             "reset_core", "reset_apb_race", "reset_apb", "registers", "test_mode"}))
+                             "reset_core", "reset_apb_race", "reset_run_race", "reset_apb", "registers",
+                             "test_mode"}))
       fail({"unknown test ", test_name});
     load_vectors();
     fork
@@ -1648,6 +1780,7 @@ module mcs_tb;
   initial begin wait (tests_go); if (test_name == "errors")         begin test_errors();         bench_pass(); end end
   initial begin wait (tests_go); if (test_name == "reset_core")     begin test_reset_core();     bench_pass(); end end
   initial begin wait (tests_go); if (test_name == "reset_apb_race") begin test_reset_apb_race(); bench_pass(); end end
+  initial begin wait (tests_go); if (test_name == "reset_run_race") begin test_reset_run_race(); bench_pass(); end end
   initial begin wait (tests_go); if (test_name == "reset_apb")      begin test_reset_apb();      bench_pass(); end end
   initial begin wait (tests_go); if (test_name == "registers")      begin test_registers();      bench_pass(); end end
   initial begin wait (tests_go); if (test_name == "test_mode")      begin test_test_mode();      bench_pass(); end end

@@ -16,6 +16,7 @@ runs=(
   "+test=reset_apb +seed=9 +verilator+quiet"
   "+test=registers +seed=10 +verilator+quiet"
   "+test=test_mode +seed=11 +verilator+quiet"
+  "+test=reset_run_race +seed=12 +verilator+quiet"
 )
 period_ns=0.9434
 threads=4
