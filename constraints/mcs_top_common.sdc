@@ -116,16 +116,17 @@ set_max_delay -ignore_clock_latency $crossing_bound -to $handshake_sync_inputs
 # The synchronizers resolve their inputs, so the crossings have no hold check.
 set_false_path -hold -to $handshake_sync_inputs
 
-# The request's command and group map are held while the request is high
-# and sampled by clk only after the synchronized request rises. The map
-# registers carry the name of the map's output, start_map.
+# The request's command and group map are loaded as the request rises and
+# held until the next access, through presetn too, and clk samples them
+# only after the synchronized request rises.
 set held_requests [get_cells {u_regs.command*_reg start_map*_reg}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $held_requests -to [get_clocks clk]
 # Held data is stable when sampled, so the crossing has no hold check.
 set_false_path -hold -from $held_requests -to [get_clocks clk]
 
-# The acknowledge's status word and error flag are held while the
-# acknowledge is high and sampled by pclk only after it is synchronized.
+# The acknowledge's status word and error flag are loaded as the
+# acknowledge rises and held until the next, through rst_n too, and pclk
+# samples them only after the synchronized acknowledge rises.
 set held_answers [get_cells {u_regs.ack_status*_reg u_regs.ack_error_reg}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $held_answers -to [get_clocks pclk]
 # Held data is stable when sampled, so the crossing has no hold check.

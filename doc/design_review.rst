@@ -46,15 +46,15 @@ R4   The sizing rule could choose     serious  The goal is re-issued at 36      
      goal of 18 cycles a pair.                 chosen, and the choice is        records
                                                recorded.
 R5   The APB handshake broke on       serious  Register file in ``pclk``,       reset_apb_race,
-     ``rst_n`` alone. An acknowledge           four-phase handshake, core       reset_core,
-     cleared in the middle of a read           reset state synchronized into    crossings
-     gave PRDATA 0 with no error, a            ``pclk``, PSLVERR for an access
+     ``rst_n`` alone. An acknowledge           four-phase handshake, core       reset_run_race,
+     cleared in the middle of a read           reset state synchronized into    reset_core,
+     gave PRDATA 0 with no error, a            ``pclk``, PSLVERR for an access  crossings
      core held in reset never                  that meets the core in reset,
-     acknowledged, and a short                 a ``presetn`` synchronizer and
-     ``rst_n`` pulse let the released          a minimum ``rst_n`` length.
-     core perform an access already
-     ended with PSLVERR. ``presetn``
-     had no synchronizer.
+     acknowledged, and a short                 the request's command and map
+     ``rst_n`` pulse let the released          and the acknowledge's answer
+     core perform an access already            kept through both resets, a
+     ended with PSLVERR. ``presetn``           ``presetn`` synchronizer and a
+     had no synchronizer.                      minimum ``rst_n`` length.
 R6   A synchronous reset never        serious  The enable of every clock gate   gatesim (random and
      reached registers behind a                is forced on during reset.       all-ones starts),
      closed clock gate.                                                         four-state reset
@@ -130,8 +130,8 @@ S2   ``presetn`` alone in the middle  serious  The core copies the map at       
      to identity while the core kept           the exchange selects from the
      running, which gave wrong                 copy.
      results with no error.
-S3   The handshake registers were     serious  Each side clears its handshake   reset_apb (both
-     cleared only with no request              registers in its own reset.      resets during a
+S3   The handshake registers were     serious  Each side clears its request or  reset_apb (both
+     cleared only with no request              acknowledge in its own reset.    resets during a
      pending, so a request left at             The ``pclk`` side requests only  START access),
      power-up or by a joint reset              after it sees the acknowledge    gatesim (random
      survived it and started a run             low, and the core takes a        starts)

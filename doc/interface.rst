@@ -220,13 +220,17 @@ The core counts as in reset from the moment its synchronized reset is seen
 in the ``pclk`` domain, whether that happens before the request, between
 request and acknowledge, or in the same cycle as the acknowledge. An access
 whose acknowledge is not yet seen in the ``pclk`` domain when the core reset
-is seen there ends with PSLVERR. Otherwise it ends with the core's answer.
-An access that meets the core in reset has no lasting effect: a run that it
-started is abandoned by the reset. The core ignores a request that it finds
-high when it leaves reset, and takes a new one only after it has seen the
-request low. After its own reset the ``pclk`` side makes a new request only
-once it sees the acknowledge low. Each side clears its own handshake
-registers in its own reset, whatever the state of the other side.
+is seen there ends with PSLVERR. Otherwise it ends with the core's answer,
+the one that the core gave when it acknowledged, even where the core has
+been reset since. An access that meets the core in reset has no lasting
+effect: a run that it started is abandoned by the reset. The core ignores a
+request that it finds high when it leaves reset, and takes a new one only
+after it has seen the request low. After its own reset the ``pclk`` side
+makes a new request only once it sees the acknowledge low. Each side clears
+its request or acknowledge in its own reset, whatever the state of the other
+side. The command and map sent with a request, and the status word and error
+flag sent with an acknowledge, are kept through both resets until the next
+request or acknowledge.
 
 8. Input errors
 ===============

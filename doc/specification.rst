@@ -245,11 +245,14 @@ document, section 9.
 
 The ``clk`` and ``pclk`` domains meet only in the handshake of the register
 file. The request, the core's reset state and the acknowledge each cross
-through ``mcs_sync``. The request's command and map are held while the
-request is high and are sampled by the core only after the synchronized
-request rises. The acknowledge's status word and error flag are held while
-the acknowledge is high and are sampled on the ``pclk`` side only after the
-synchronized acknowledge rises.
+through ``mcs_sync``. The request's command and map are loaded as the
+request rises and are sampled by the core only after the synchronized
+request rises. The acknowledge's status word and error flag are loaded as
+the acknowledge rises and are sampled on the ``pclk`` side only after the
+synchronized acknowledge rises. Each is held until the next request or
+acknowledge, through both resets, because the synchronized copy of a request
+or acknowledge can outlast the reset that clears it by up to two cycles of
+the sampling clock.
 
 7. Floorplan
 ============

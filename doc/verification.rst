@@ -46,12 +46,6 @@ In every run the testbench asserts that no transfer completes on the trace,
 challenge or polynomial port from edge 4 after ``rst_n`` falls to edge 5
 after it rises, and that no APB transfer completes while ``presetn`` is low.
 
-The run reset_run_race fails on the current RTL. When ``rst_n`` falls 6 to
-26 ``clk`` periods after the setup phase, START and the GROUP_MAP write end
-OKAY, the GROUP_MAP write changes the register, and the STATUS read ends OKAY
-with PRDATA 0. Each of these accesses must end with PSLVERR, and the STATUS
-read may instead return 0x001 with OKAY.
-
 The workload run gives ``FIGURE pair_cycles 36``, ``FIGURE cycles 19501`` and
 the window of the densest power, from the acceptance of challenge 1 to the
 first beat of round 2 (commit 34485e5, sign-off command with

@@ -130,7 +130,6 @@ module mcs_regs (
       ready       <= 1'b0;
       waiting     <= 1'b0;
       request     <= 1'b0;
-      command     <= CMD_STATUS;
       apb_pslverr <= 1'b0;
       group_map   <= IDENTITY_MAP;
     end else begin
@@ -146,7 +145,6 @@ module mcs_regs (
         end else begin
           waiting <= 1'b1;
           request <= ~acknowledge_apb;
-          command <= access_command;
         end
       end else if (waiting) begin
         // A core reset seen here ends the access even if the acknowledge
@@ -182,8 +180,17 @@ module mcs_regs (
     end
   end
 
+  // The core samples the command and map while its synchronized request is
+  // high, which lasts past a presetn that drops the request, so presetn
+  // leaves them alone. They change only as a new access raises the request.
+  always_ff @(posedge pclk) begin
+    if (apb_rst_n && new_access && core_access) begin
+      command   <= access_command;
+      start_map <= group_map;
+    end
+  end
+
   assign apb_pready = ready & apb_rst_n;
-  assign start_map  = group_map;
 
   // ----------------------------------------------------------------------
   // Core side of the handshake
@@ -200,19 +207,25 @@ module mcs_regs (
       armed       <= 1'b0;
       serving     <= 1'b0;
       acknowledge <= 1'b0;
-      ack_error   <= 1'b0;
-      ack_status  <= '0;
     end else begin
       armed   <= armed | ~request_core;
       serving <= armed & request_core & ~acknowledge & ~serving;
 
       if (serving) begin
         acknowledge <= 1'b1;
-        ack_error   <= run_busy & (core_command != CMD_STATUS);
-        ack_status  <= run_status;
       end else if (acknowledge && !request_core) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The pclk side can take the answer up to two pclk cycles after a core
+  // reset has cleared the acknowledge, so the reset leaves the answer alone.
+  // It changes only in the serving cycle.
+  always_ff @(posedge clk) begin
+    if (serving) begin
+      ack_error  <= run_busy & (core_command != CMD_STATUS);
+      ack_status <= run_status;
     end
   end
 
