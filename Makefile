@@ -251,9 +251,9 @@ top-final: top-flavour bank-final
 top-views: top-final
 	@for corner in ss tt ff; do \
 	    $(STAGE) $(TOP)/.stamps/6_views_$$corner $(TOP)/logs/6_views_$$corner.log \
-	        "flow/views.tcl $(top_scripts) $(top_sdc) $(TOP)/6_final.odb $(TOP)/6_final.spef $(bank_views)" \
+	        "flow/views.tcl flow/mcs_top_views.tcl flow/clock_latency.tcl $(top_scripts) $(top_sdc) $(TOP)/6_final.odb $(TOP)/6_final.spef $(bank_views)" \
 	        "$(TOP)/mcs_top_$$corner.lib" "" \
-	        env $(top_env) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	        env $(top_env) VIEW_CORNER=$$corner $(OPENROAD) flow/mcs_top_views.tcl || exit 1; \
 	done
 
 top-route-image: top-final
@@ -353,7 +353,7 @@ define handoff_level
 	    "$(HANDOFF_DIR)/$(1)/netlist/$(1).v $(HANDOFF_DIR)/$(1)/netlist/$(1)_physical.v $(HANDOFF_DIR)/$(1)/grid/$(1)_grid.txt" "" \
 	    env $(3) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) $(OPENROAD) flow/handoff_netlist.tcl
 	@$(STAGE) $(handoff_stamps)/$(1).ports $(handoff_logs)/$(1).ports.log \
-	    "flow/handoff_ports.tcl $(4) $(2)/6_final.odb $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/sdc/$(1)_func_ss.sdc" \
+	    "flow/handoff_ports.tcl flow/clock_latency.tcl $(4) $(2)/6_final.odb $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/sdc/$(1)_func_ss.sdc" \
 	    "$(handoff_work)/$(1)_ports_ss.tsv" "" \
 	    env $(3) PORTS_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(1)_func_ss.sdc PORTS_OUT=$(handoff_work)/$(1)_ports_ss.tsv \
 	        $(OPENROAD) flow/handoff_ports.tcl
