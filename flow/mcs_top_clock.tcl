@@ -94,12 +94,14 @@ foreach entry $bank_pins {
 # M5 was outside it, and the router's last violations were rectangle-only
 # faults on those wires. At the minimum width the climb from the south
 # edge on M5 reached the bank pins 40 ps later. Every layer therefore takes
-# the first wide entry of its width table.
+# the first wide entry of its width table. The port's own net, 4 um to the
+# root buffer, keeps the default rule, because the wide wire's join to the
+# narrower M5 pin was the last rectangle-only fault in run 024.
 create_ndr -name clock_trunk \
     -spacing {M4 0.144 M5 0.144 M6 0.256 M7 0.256} \
     -width   {M4 0.120 M5 0.120 M6 0.160 M7 0.160}
 foreach net $trunk_nets {
-    if {$net ni [dict values $leaf_nets]} {
+    if {$net ni [dict values $leaf_nets] && $net ne $clock_net} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
