@@ -16,3 +16,12 @@ set first_route_iterations 10
 # overflow. The top is therefore routed again from the start after its
 # repairs.
 set full_reroute_after_repair 1
+
+# On the fill stage's extraction of run 024 the trunk, laid on M4 and M5,
+# reached the bank pins at 261 to 274 ps against 187 ps estimated, 50 ps
+# of it on each split-to-branch net (150 ps of slew). Those nets read
+# 32 ohm a micron of guide on the extraction, against 20 on the leaf nets
+# at the default rule, so the rule's width did not lower it. The tree's
+# nets between buffers therefore take M6 and M7, whose resistance a
+# micron is about 40% lower.
+set_routing_layers -signal $signal_layers -clock M6-M7
