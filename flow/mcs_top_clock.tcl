@@ -82,29 +82,13 @@ foreach entry $bank_pins {
     $iterm connect [dict get $leaf_nets [format %.3f $x]]
 }
 
-# ----------------------------------------------------------------------
-# Trunk wires
-# ----------------------------------------------------------------------
-
-# Wider wires and double spacing on the trunk, against crosstalk and wire
-# resistance over its length. The leaf nets, 30 um to each bank pin,
-# keep the default rule: at the north banks' clock pins their wide vias
-# were shorted to the M6 VDD strap beside the pin. The kit's rules forbid
-# a width outside each layer's width table. Run 017's 0.072 um on M4 and
-# M5 was outside it, and the router's last violations were rectangle-only
-# faults on those wires. At the minimum width the climb from the south
-# edge on M5 reached the bank pins 40 ps later. Every layer therefore takes
-# the first wide entry of its width table. The port's own net, 4 um to the
-# root buffer, keeps the default rule, because the wide wire's join to the
-# narrower M5 pin was the last rectangle-only fault in run 024.
-create_ndr -name clock_trunk \
-    -spacing {M4 0.144 M5 0.144 M6 0.256 M7 0.256} \
-    -width   {M4 0.120 M5 0.120 M6 0.160 M7 0.160}
-foreach net $trunk_nets {
-    if {$net ni [dict values $leaf_nets] && $net ne $clock_net} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
+# The trunk keeps the default rule. With wide rules, run 017 and run 024
+# ended their detailed routes on rectangle-only faults where a wide M4 or
+# M5 wire met a via or the clk pin, and with the tree's nets held to M6
+# and M7 (the top's route settings) the global router stopped on a wide
+# rule's M6 usage (GRT-0228), which it did not without the rule. On M6
+# and M7 the default width reads less resistance a micron than the wide
+# rule did on M4 in run 024's extraction.
 
 # ----------------------------------------------------------------------
 # Register trees
