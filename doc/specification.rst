@@ -469,11 +469,12 @@ Along the spine it splits to two branch points at x = 145 um and x = 427 um,
 edge, 30 um from the middle of the spine. Every path of the tree is
 therefore 194 + 141 + 70.5 + 30 = 435.5 um long. Each branch leaves the
 centre through a buffer of its own, so that no trunk net is longer than one
-branch, and the trunk's buffers are fixed in place. The trunk nets are
-routed at 0.16 um and double spacing on M6 and M7, except the leaf nets from
-the last buffers to the bank pins, which are 30 um long. Where the trunk
-climbs to its buffers on M4 and M5 it keeps the minimum width at double
-spacing, because a wider wire there is outside the layers' width table.
+branch, and the trunk's buffers are fixed in place. The tree's nets
+between buffers, the trunk's among them, are routed on M6 and M7, whose
+resistance a micron is about 40% below that of M4 and M5, at the default
+width and spacing. Wide rules on the trunk left rectangle-only faults on
+M4 and M5 at the end of the detailed route (runs 017 and 024), and on M6
+they stopped the global router (run 024).
 
 The top's own flip-flops are split into six regions: the spine beside each
 of the four bank columns, the south row's channels and edge, and the north
@@ -675,7 +676,11 @@ and the wires. On the bank this took the repair from 2,271 s to 715 s with
 half the threads, and one net's wires changed (run 022). At the top each
 router step searches the whole die in about 12 minutes, and a repair of
 1,071 cells still met 18,487 violations (run 021), so the top's repairs
-are kept small by closing timing before routing.
+are kept small by closing timing before routing. Routing again the nets
+with wires under the changed cells as well did not help. On the bank,
+after a hold repair at a 40 ps margin that left 5,266 cells to legalize,
+the router's first step met 10,756 violations with the changed nets alone
+and 18,303 with the 2,809 nets under the new cells added (run 024).
 
 12. Scan
 ========

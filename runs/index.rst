@@ -40,6 +40,8 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 020 top   sign-off      +2.1 ps   0         +10.3 ps 0        0   5,300 um2
 021 top   fill          -82.6 ps  -11.18 ns -56.5 ps 0        0   5,237 um2
 022 bank  sign-off      +12.0 ps  0         +10.0 ps 0        0   4,275 um2
+024 bank  sign-off      +2.3 ps   0         +10.0 ps 0        0   4,271 um2
+024 top   fill          -53.2 ps  -1.72 ns  -53.3 ps 0        3   -
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -105,3 +107,10 @@ The records are:
   finds the bank's output arcs and the top's arcs off by up to 12 and 23
   ps, which the flow's views now correct, and the top's maximum clock-tree
   arc wrong.
+- 024_handshake_rebuild.rst: both levels built again after the register
+  handshake change; the bank signed off, the top's first build ended with
+  rectangle-only faults at the ``clk`` pin and a trunk 74 to 87 ps slower
+  than estimated on M4, its second build stopped in global route by the
+  trunk's wide rule on M6, and its third, with the trunk at the default
+  rule on M6 and M7, unfinished; routing again the nets under a repair's
+  new cells tried and dropped.

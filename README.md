@@ -17,37 +17,35 @@ eight hardened bank partitions (`mcs_bank`) under a top (`mcs_top`).
 
 ## Status
 
-The design is **not signed off**. Under the specification's limits as
-re-issued at RTL freeze (rate goal at most 36 cycles a pair, the outlines
-as goals), run 017's layout gives SIGNOFF PASS at both levels (run 020):
-setup, hold and slew are met in every mode and corner (top +2.1 ps of setup
-at SS, +10.3 ps of hold at FF, slew at most 0.312 ns), and DRC, LVS, the
-grid, static drop and the outline goals pass. Two of the requirements'
-conditions are not met on it:
+The design is **not signed off**. The register handshake was changed after
+RTL freeze (commit 82f1a0d) for a failing test: a core reset cleared the
+answer that the core had given to an APB access while the `pclk` side could
+still take it, so a START or GROUP_MAP write refused during a run could end
+OKAY and a STATUS read could end OKAY with 0 (testbench run
+`reset_run_race`). The answer, and the command and map sent with a request,
+now keep their values through both resets. The sign-off function checks
+(`lock`, `design`, `bench`, `coverage`, `mutants`) pass on the changed RTL.
+The change adds 24 flip-flops to the top and leaves the bank's RTL alone.
 
-- Flat timing through both levels misses setup in `func` at SS by 10.6 ps
-  on the trace input `trace_tdata[182]` (run 020). The flow's stages and
-  flat timing read the SDC before their parasitics, so the port budgets'
-  reference register was picked on clock arrivals without wires; run 017's
-  flat pass at +10.1 ps rested on that pick.
-- One `make signoff` took about 11 hours (run 017, two invocations),
-  longer than a working session.
+Run 024 built both levels again from a clean checkout with the current
+flow. The bank gives SIGNOFF PASS (setup +2.3 ps at SS, hold +10.0 ps at
+FF) and passes its own checks. The top's first build ended its detailed
+route with three rectangle-only faults at the `clk` pin, and its
+extraction read the clock trunk, laid on M4, 74 to 87 ps later at the bank
+pins than the estimate (setup -53.2 ps at SS, hold -53.3 ps at FF before
+any routed repair). The trunk now keeps the default rule, and the tree's
+nets between buffers are routed on M6 and M7. The top's build with those
+changes had not ended when this was written, so no top layout with the
+handshake change has been signed off.
 
-The flow at this commit corrects the read order in every stage, holds the
-trace and challenge port registers at their pins, estimates wires with the
-layer capacitance fitted to run 017's extraction, routes only the changed
-nets in the routed repairs (run 022: the bank's repair in 715 s at 4
-threads against 2,271 s at 8, signed off; at the top only as fast as the repair is small), keeps the clock trunk's wide
-rule off M4 and M5, routes the top again from the start after its
-repairs at global route, writes the views without the output load and
-clock driver that run 017's views counted twice (run 023), and runs the
-bank's sign-off beside the top's build. Its build of the top (run 021)
-routed in 4,472 s against 10,440 s, but was stopped in its first routed
-repair: the trunk at minimum width on M5 reaches the bank pins 40 ps later
-than run 017's, and on the extraction `poly_ready` misses setup by 82.6 ps.
-No `make signoff` of this commit has run, and every measured figure below
-comes from run 017's layout. RTL freeze is declared at commit 0a0b2b9:
-later RTL changes need a reason from a report, a review or a failing test.
+Run 017's layout, built from the RTL before the change, gave SIGNOFF PASS
+at both levels under the re-issued limits (run 020), with two of the
+requirements' conditions not met: flat timing missed setup by 10.6 ps at
+SS on `trace_tdata[182]`, and one `make signoff` took about 11 hours. The
+figures in the table below come from that layout unless a row names run
+024, since no later top layout has reached sign-off. RTL freeze is
+declared at commit 0a0b2b9: later RTL changes need a reason from a
+report, a review or a failing test.
 
 Targets against measured results are given below. Every timing and power
 figure rests on the typical-only SRAM views and is an estimate.
@@ -59,8 +57,8 @@ figure rests on the typical-only SRAM views and is an estimate.
 | Top cells | about 26,900 (corrected plan) | 26,863 synthesized, 40,678 routed | runs 018 and 017 |
 | Bank outline | at most 20,100 um2 (goal), 1 : 1.2 at 54% | 20,018 um2, 129.2 x 155.0 um, 55.1% | run 020, sign-off; run 017, `check_layout.tcl` |
 | Top outline | at most 224,000 um2 (goal) | 223,820 um2 | run 020, sign-off |
-| Bank setup slack, every mode and corner | 0 | +10.2 ps | run 020, sign-off |
-| Bank hold slack, every mode and corner | 0 | +10.3 ps | run 020, sign-off |
+| Bank setup slack, every mode and corner | 0 | +2.3 ps (run 024); +10.2 ps (run 017) | runs 024 and 020, sign-off |
+| Bank hold slack, every mode and corner | 0 | +10.0 ps (run 024); +10.3 ps (run 017) | runs 024 and 020, sign-off |
 | Bank slew | 0.32 ns | 0.292 ns | run 020, sign-off |
 | Bank routing | M1 to M5, no fault | M2 to M5, 0 violations, DRC and LVS clean | run 020, sign-off |
 | Bank static drop, window | 0.3% | 0.218% | run 020, sign-off |
@@ -84,28 +82,32 @@ figure rests on the typical-only SRAM views and is an estimate.
 
 Open items:
 
+- No top layout with the handshake change has a routed repair, final
+  database or sign-off run (run 024).
 - Flat timing of run 017 misses setup by 10.6 ps at SS on `trace_tdata[182]`,
   whose register stood in the spine 240 um from its pin behind three hold
   buffers (run 020). The flow now places the port registers at their pins;
-  no build has shown the result yet.
+  no finished build has shown the result yet.
 - A whole `make signoff` took about 11 hours (run 017). The top's detailed
-  route now takes 4,472 s, since its last violations were rectangle faults
-  on the trunk's wide M4 and M5 wires (run 021), and the routed repairs
-  route only the nets that they change (run 022). At the top one added
-  buffer was routed in 1,491 s with every other wire kept, but the first
-  routed repair of run 021 changed 1,071 cells and met 18,487 violations,
-  as a reroute of the whole die does. The trunk at minimum
-  width on M5 costs 40 ps of insertion, which must be won back before the
-  next build. The top's first routed repair also spent about 40 minutes
-  in the incremental global route (run 021), and the estimates before
-  routing still read the clock 45 to 100 ps early on the top's registers,
-  so no clean build has shown that the whole run fits a working session.
+  route took 4,169 s in run 024 against 10,440 s in run 017, and the bank's
+  whole build 56 minutes. The routed repairs route only the nets that they
+  change (run 022), but at the top each router step searches the whole die
+  in about 12 minutes, a repair of 1,071 cells met 18,487 violations at its
+  first step (run 021), and routing the nets under the new cells as well
+  made that worse (run 024). No clean build has shown that the whole run
+  fits a working session.
+- Before routing, the estimates read the top's clock 60 to 90 ps early
+  (run 024: the bank pins at 187 ps estimated against 261 to 274 ps
+  extracted), because the estimate takes the layers' resistance from the
+  platform's figures and the trunk lay on M4. Only the capacitance is
+  fitted to an extraction.
 - The bank's Liberty views of run 017 carry its output load twice (up to
   12 ps on an output arc), so the top's sign-off judged paths launched in
   a bank up to 12 ps late, optimistic for hold. Flat timing, which reads
   the netlists, read +6.3 ps of hold on run 017. The flow now writes the
-  views without it (run 023). The top's maximum clock-tree arc, written
-  by OpenSTA, stays wrong in its view.
+  views without it, and sets the top's clock-tree arcs to the latency
+  measured over all sinks, which OpenSTA's model wrote without the banks'
+  trees (run 023). No hand-off of views written so has run.
 - The exchange closes only with the threshold-flavour repair (255 cells,
   run 016). The corrected budget of the specification, section 8, rests on
   repeaters at most 100 um apart, SLVT mux cells and a 65 ps hold contract
