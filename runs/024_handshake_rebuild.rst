@@ -141,9 +141,14 @@ It stopped the same way with the clock layers M5 to M7. With the trunk's
 rule taken off its 21 nets before the route, on the same database and
 settings, it ran into its overflow rounds without the error. The trunk
 now keeps the default rule, and the tree's nets stay on M6 and M7 (commit
-ae83a99). The third build started from the clock tree at 20:47 and had
-reached global route when this record was written. It has no routed repair,
-final stage or sign-off run yet.
+ae83a99). The third build started from the clock tree at 20:47. Its global
+route took 2,288 s and ended without overflow, with the trunk's guides on
+M6 and M7 (``clk_trunk_east_split_out``: 140.2 um on M6, against 141.4 um
+on M4 in the first build; ``clk_trunk_climb1_out``: 98.0 um on M7, against
+98.0 um on M5). Its repairs left setup at -0.7 ps at SS and hold at +14.3
+ps at FF on the estimate, against +8.3 and +14.5 ps in the first build. The
+detailed route had started when this record was written, and the build has
+no extraction, routed repair, final stage or sign-off run yet.
 
 5. Routing again the nets under changed cells
 =============================================

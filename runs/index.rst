@@ -42,6 +42,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 022 bank  sign-off      +12.0 ps  0         +10.0 ps 0        0   4,275 um2
 024 bank  sign-off      +2.3 ps   0         +10.0 ps 0        0   4,271 um2
 024 top   fill          -53.2 ps  -1.72 ns  -53.3 ps 0        3   -
+024 top   global route  -0.7 ps   -         +14.3 ps 0        -   -
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
