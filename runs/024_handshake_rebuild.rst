@@ -141,16 +141,110 @@ It stopped the same way with the clock layers M5 to M7. With the trunk's
 rule taken off its 21 nets before the route, on the same database and
 settings, it ran into its overflow rounds without the error. The trunk
 now keeps the default rule, and the tree's nets stay on M6 and M7 (commit
-ae83a99). The third build started from the clock tree at 20:47. Its global
-route took 2,288 s and ended without overflow, with the trunk's guides on
-M6 and M7 (``clk_trunk_east_split_out``: 140.2 um on M6, against 141.4 um
-on M4 in the first build; ``clk_trunk_climb1_out``: 98.0 um on M7, against
-98.0 um on M5). Its repairs left setup at -0.7 ps at SS and hold at +14.3
-ps at FF on the estimate, against +8.3 and +14.5 ps in the first build. The
-detailed route had started when this record was written, and the build has
-no extraction, routed repair, final stage or sign-off run yet.
+ae83a99). The third build started from the clock tree. Its global route
+took 2,288 s and ended without overflow, with the trunk's guides on M6 and
+M7 (``clk_trunk_east_split_out``: 140.2 um on M6, against 141.4 um on M4
+in the first build; ``clk_trunk_climb1_out``: 98.0 um on M7, against 98.0
+um on M5). Its repairs left setup at -0.7 ps at SS and hold at +14.3 ps at
+FF on the estimate, against +8.3 and +14.5 ps in the first build. Its
+first detailed route was stopped with the working session that started
+it, and the same ``make -j2 signoff THREADS=14`` was run again in a new
+session on a clone of commit 5e462ec, whose flow files equal those of
+ae83a99, over the same build folder. Every stage up to global route was
+skipped as unchanged.
 
-5. Routing again the nets under changed cells
+5. Top, third build: routing and routed repairs
+===============================================
+
+The detailed route ended clean, with fewer violations after the first
+iteration than the first build's (22,408 against 24,135):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 22408.
+    [INFO DRT-0199]   Number of violations = 5993.
+    [INFO DRT-0199]   Number of violations = 495.
+    [INFO DRT-0199]   Number of violations = 0.
+
+No rectangle-only fault was reported. The fill stage's extraction against
+the global route's estimate of the same build is given below. The trunk on
+M6 and M7 brings the bank pins to 234 to 242 ps, within about 12 ps of the
+plan's 225 ps (the first build: 261 to 274 ps). The estimate still reads
+the clock about 50 ps early at the bank pins and 35 ps early on the mean
+of the top's registers, so the estimate's layer resistance is still to be
+fitted.
+
+============================ ========== ===========
+Point (SS)                   Estimate   Extraction
+============================ ========== ===========
+bank clock pins              187 ps     234 to 242 ps
+mean of the top's registers  366.3 ps   401.6 ps
+``trc_data[7]_reg``          396.2 ps   451.7 ps
+``u_regs.ack_error_reg``     379.9 ps   419.2 ps
+worst setup, SS              -0.7 ps    -70.7 ps
+worst hold, FF               +14.3 ps   -23.8 ps
+============================ ========== ===========
+
+The routed repairs then ran as below (``reports/5_4_eco.txt`` and
+``reports/5_5_resize.txt``; setup at SS and hold at FF on the extraction
+of each repair's input).
+
+============== ======== ======== ==== =========== ============= ================ ===========
+Repair         Setup    Hold     Slew Bank inputs Cells changed Router steps     Router time
+============== ======== ======== ==== =========== ============= ================ ===========
+first          -70.7 ps -23.8 ps -    -           740           11,955 to 0 in 8 2,174 s
+second, pass 1 -74.9 ps -10.5 ps 84   38          146           8,550 to 0 in 7  2,887 s
+second, pass 2 -15.2 ps +9.3 ps  5    1           29            2,402 to 0 in 7  2,344 s
+second, pass 3 +3.1 ps  +10.3 ps 1    0           6             387 to 0 in 3    1,835 s
+============== ======== ======== ==== =========== ============= ================ ===========
+
+The first repair inserted 239 slew buffers, resized 27 cells for setup
+and inserted 499 hold buffers, most on the ``trc_data`` registers in the
+spine. Their clock arrives about 100 ps after that of the trace port
+registers at the south edge (``u_trace_dist.port_data[41]_reg`` at 217.5
+ps, ``trc_data[41]_reg`` at 318.5 ps, FF), so a path between them holds
+only with added delay. That repair judged its hold buffers on estimated
+wires, and six of these paths came out of its route 0.5 to 10.5 ps short
+of hold at FF. The second repair's first pass, judged on the extraction,
+mended them with 15 hold buffers.
+
+As in runs 021 and 017, the router's first step reported thousands of
+violations for a few changed cells (2,402 for 29 in the second pass, 387
+for 6 in the third), so each pass costs 30 to 50 minutes however small it
+is. The first repair took 2,563 s and the second 7,924 s, of which 7,066 s
+in the router.
+
+6. Top, third build: final stages and sign-off
+==============================================
+
+The flavour repair swapped 425 cells (flat setup -5.2 ps before, +4.1 ps
+after). Its flat hold check in the ``shift`` mode at FF read -8.3 ps on 3
+endpoints, ``scan_en`` into the ``SE`` pins of ``u_exchange.select``
+registers, whose clock arrives 33 ps after the flat mean that the port
+budgets count from. The flavour repair does not mend hold, so that miss
+stands. The final stage read setup +20.4 ps at SS and hold +32.7 ps at SS.
+The top's sign-off run failed on port skew alone (28 checks passed):
+
+::
+
+    FAIL  clocks       13 of 16 items passed, 3754 s
+        fail port_skew/func/SS/clk: 0.058851 ns (at most 0.04717),
+          u_trace_dist.port_data[156]_reg/CLK at 0.3454, mean 0.4043;
+          257 of 800 port registers over
+    SIGNOFF FAIL mcs_top (not signed off): 28 passed; failed: clocks
+
+Setup was +20.4 ps and hold +9.8 ps in sign-off, power 287.45 mW, and
+DRC, LVS, drop and routing passed. The trace port registers, held at
+their pins on the south edge, are clocked early from the trunk's climb
+(58.9 ps before the mean at SS, against a limit of 47.2 ps). Their leaves
+need about 12 ps of added insertion, by a delay cell on their tree nets
+or by taking them off the climb, and a new build from the clock tree. The
+scan shift simulation (140 chains) and the four-state reset simulation (30
+control outputs known) of the top passed on the final netlist, and flat
+timing passed at ``func`` SS. The remaining own checks had not ended when
+this was written.
+
+7. Routing again the nets under changed cells
 =============================================
 
 At the top, run 021's first routed repair met 18,487 violations at its
@@ -174,13 +268,11 @@ The second variant is worse, so the flow keeps the first. Both were
 stopped after their first steps, to leave memory to the top's detailed
 route.
 
-6. Not checked
+8. Not checked
 ==============
 
-Neither build of the top has a routed repair, final database, sign-off
-run or flat timing, so the handshake change is measured only on the RTL,
-and the bank, whose RTL it leaves alone, is the only level signed off. The function checks of the top (``lock``,
-``design``, ``bench``, ``coverage``, ``mutants``) pass on the changed RTL
-with the same figures as before (86.7% and 85% of mutants caught), and
-the bench's new run ``reset_run_race`` passes. The four-state reset
-simulation of the top needs its final netlist and has not run.
+No top layout with the handshake change is signed off: port skew fails,
+and flat hold in the ``shift`` mode at FF read -8.3 ps in the flavour
+repair. The flat checks other than ``func`` SS, the layout and drop
+checks of the top and the hand-off had not ended when this was written.
+The layout picture of the third build is ``024_top_final.png``.

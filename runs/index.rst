@@ -43,6 +43,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 024 bank  sign-off      +2.3 ps   0         +10.0 ps 0        0   4,271 um2
 024 top   fill          -53.2 ps  -1.72 ns  -53.3 ps 0        3   -
 024 top   global route  -0.7 ps   -         +14.3 ps 0        -   -
+024 top   sign-off      +20.4 ps  0         +9.8 ps  0        0   5,129 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:

@@ -34,9 +34,14 @@ route with three rectangle-only faults at the `clk` pin, and its
 extraction read the clock trunk, laid on M4, 74 to 87 ps later at the bank
 pins than the estimate (setup -53.2 ps at SS, hold -53.3 ps at FF before
 any routed repair). The trunk now keeps the default rule, and the tree's
-nets between buffers are routed on M6 and M7. The top's build with those
-changes had not ended when this was written, so no top layout with the
-handshake change has been signed off.
+nets between buffers are routed on M6 and M7. The third build of the top
+with those changes routed clean, with the bank clock pins at 234 to 242
+ps, and its sign-off run failed on port skew alone (SIGNOFF FAIL, 28
+passed): the trace port registers are clocked 58.9 ps before the mean at
+SS against a limit of 47.2 ps. Setup was +20.4 ps and hold +9.8 ps there.
+Flat hold in the `shift` mode at FF read -8.3 ps on `scan_en` in the
+flavour repair. So no top layout with the handshake change is signed off
+(run 024).
 
 Run 017's layout, built from the RTL before the change, gave SIGNOFF PASS
 at both levels under the re-issued limits (run 020), with two of the
@@ -82,8 +87,10 @@ figure rests on the typical-only SRAM views and is an estimate.
 
 Open items:
 
-- No top layout with the handshake change has a routed repair, final
-  database or sign-off run (run 024).
+- The top of run 024 fails port skew (58.9 ps against 47.2 ps, trace
+  port registers clocked early) and flat hold in the `shift` mode at FF
+  (-8.3 ps, `scan_en` into `u_exchange.select` registers). Both stand in
+  `signoff/pending`.
 - Flat timing of run 017 misses setup by 10.6 ps at SS on `trace_tdata[182]`,
   whose register stood in the spine 240 um from its pin behind three hold
   buffers (run 020). The flow now places the port registers at their pins;
@@ -96,10 +103,10 @@ Open items:
   first step (run 021), and routing the nets under the new cells as well
   made that worse (run 024). No clean build has shown that the whole run
   fits a working session.
-- Before routing, the estimates read the top's clock 60 to 90 ps early
-  (run 024: the bank pins at 187 ps estimated against 261 to 274 ps
-  extracted), because the estimate takes the layers' resistance from the
-  platform's figures and the trunk lay on M4. Only the capacitance is
+- Before routing, the estimates read the top's clock 35 to 55 ps early
+  (run 024, third build: the bank pins at 187 ps estimated against 234 to
+  242 ps extracted), because the estimate takes the layers' resistance
+  from the platform's figures. Only the capacitance is
   fitted to an extraction.
 - The bank's Liberty views of run 017 carry its output load twice (up to
   12 ps on an output arc), so the top's sign-off judged paths launched in
