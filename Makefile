@@ -160,7 +160,7 @@ top_sdc      := constraints/mcs_top_func.sdc constraints/mcs_top_shift.sdc const
 bank_views   := $(BANK)/mcs_bank.lef $(BANK)/mcs_bank_ss.lib $(BANK)/mcs_bank_tt.lib $(BANK)/mcs_bank_ff.lib \
                 $(BANK)/mcs_bank_clock.txt
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-droute top-fill top-eco top-resize top-flavour top-final top-views top-route-image \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-droute top-fill top-eco top-resize top-flavour top-trim top-final top-views top-route-image \
         top-image top-checks top
 
 # The bank is a black box here; its LEF and timing model stand in for it
@@ -238,11 +238,20 @@ top-flavour: top-resize bank-final
 	    "$(TOP)/5_6_flavour.odb" "" \
 	    env $(top_env) BANK_DIR=$(BANK) STA="$(STA)" flow/flavour.sh $(OPENROAD)
 
-top-final: top-flavour bank-final
+# Port-skew and flat-hold trim: clock buffers above early port registers
+# swapped to a slower flavour, and delay buffers where flat timing reads
+# hold under the floor
+top-trim: top-flavour bank-final
+	@$(STAGE) $(TOP)/.stamps/5_7_trim $(TOP)/logs/5_7_trim.log \
+	    "flow/trim.sh flow/trim.tcl flow/trim_paths.tcl flow/reroute.tcl flow/mcs_top_route.tcl scripts/flat_design.tcl $(top_scripts) $(top_sdc) $(TOP)/5_6_flavour.odb $(TOP)/5_5_resize.spef $(bank_views) $(BANK)/6_final.v $(BANK)/6_final.spef" \
+	    "$(TOP)/5_7_trim.odb" "" \
+	    env $(top_env) BANK_DIR=$(BANK) STA="$(STA)" flow/trim.sh $(call openroad_at,$(TOP_ROUTE_THREADS))
+
+top-final: top-trim bank-final
 	@$(STAGE) $(TOP)/.stamps/6_final $(TOP)/logs/6_final.log \
-	    "flow/final.tcl $(top_scripts) $(top_sdc) $(TOP)/5_6_flavour.odb $(bank_views)" \
-	    "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" "FINAL_SOURCE=5_6_flavour" \
-	    env $(top_env) FINAL_SOURCE=5_6_flavour $(OPENROAD) flow/final.tcl
+	    "flow/final.tcl $(top_scripts) $(top_sdc) $(TOP)/5_7_trim.odb $(bank_views)" \
+	    "$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" "FINAL_SOURCE=5_7_trim" \
+	    env $(top_env) FINAL_SOURCE=5_7_trim $(OPENROAD) flow/final.tcl
 	@$(STAGE) $(TOP)/.stamps/6_final_gds $(TOP)/logs/6_final_gds.log \
 	    "flow/gds.sh $(TOP)/6_final.def $(BANK)/6_final.gds $(BANK)/mcs_bank.lef" "$(TOP)/6_final.gds" "" \
 	    env BLOCK_LEFS=$(BANK)/mcs_bank.lef flow/gds.sh mcs_top $(TOP) $(BANK)/6_final.gds
