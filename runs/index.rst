@@ -44,6 +44,7 @@ Run Level Stage reached WNS       TNS       Hold     Overflow DRC Area
 024 top   fill          -53.2 ps  -1.72 ns  -53.3 ps 0        3   -
 024 top   global route  -0.7 ps   -         +14.3 ps 0        -   -
 024 top   sign-off      +20.4 ps  0         +9.8 ps  0        0   5,129 um2
+025 top   sign-off      +20.4 ps  0         +10.5 ps 0        0   5,130 um2
 === ===== ============= ========= ========= ======== ======== === ============
 
 The records are:
@@ -114,5 +115,8 @@ The records are:
   rectangle-only faults at the ``clk`` pin and a trunk 74 to 87 ps slower
   than estimated on M4, its second build stopped in global route by the
   trunk's wide rule on M6, and its third, with the trunk at the default
-  rule on M6 and M7, unfinished; routing again the nets under a repair's
-  new cells tried and dropped.
+  rule on M6 and M7, routed clean and failing sign-off on port skew alone;
+  routing again the nets under a repair's new cells tried and dropped.
+- 025_top_trim.rst: the third build of run 024 trimmed on its routed
+  database, with slower flavours on 10 clock buffers of the south region
+  and a delay chain on the scan enable net; both levels signed off.
