@@ -126,4 +126,11 @@ before its new wires were extracted (25.0 ps estimated against 18.4 ps
 needed), and sign-off's reading of the result (+11.3 ps of flat hold) is
 the only check of that margin. The port skew margin is 5.2 ps at FF.
 
+``make handoff HANDOFF_RUN=025 HANDOFF_COMMIT=758effa`` was run on the
+signed-off layout. Its views agree with sign-off (0 misses), and the
+bank's pass the views check, but the top's fail it on the clock-tree arcs
+(``clk`` tree_min 333.60 against 351.16 ps, tree_max 490.66 against
+469.09 ps at SS). The cause is not shown, and the fault stands open in
+the README.
+
 The layout picture is ``025_top_final.png``.

@@ -18,7 +18,7 @@ eight hardened bank partitions (`mcs_bank`) under a top (`mcs_top`).
 ## Status
 
 Both levels give SIGNOFF PASS on the layout of run 025, and every own
-check of the project passes on it. The figures in the table below come
+check that `make signoff` runs passes on it. The figures in the table below come
 from that layout unless a row names another run. RTL freeze is declared
 at commit 0a0b2b9: later RTL changes need a reason from a report, a
 review or a failing test.
@@ -94,13 +94,14 @@ Open items:
   242 ps extracted), because the estimate takes the layers' resistance
   from the platform's figures. Only the capacitance is
   fitted to an extraction.
-- The bank's Liberty views of run 017 carry its output load twice (up to
-  12 ps on an output arc), so the top's sign-off judged paths launched in
-  a bank up to 12 ps late, optimistic for hold. Flat timing, which reads
-  the netlists, read +6.3 ps of hold on run 017. The flow now writes the
-  views without it, and sets the top's clock-tree arcs to the latency
-  measured over all sinks, which OpenSTA's model wrote without the banks'
-  trees (run 023). No hand-off of views written so has run.
+- The hand-off of run 025 (`make handoff`) agrees with sign-off in
+  every mode and corner, and the bank's views pass the views check, but
+  the top's fail it on their clock-tree arcs: the view gives `clk`
+  333.6 to 490.7 ps at SS against 351.2 to 469.1 ps measured on the
+  layout. The least latency is exactly 0.95 times the measured one, which
+  points to the SDC's 5% derate read in one session and not the other
+  (inferred, not shown). The integration notes, section 10, give the
+  lines.
 - The exchange closes only with the threshold-flavour repair (255 cells,
   run 016). The corrected budget of the specification, section 8, rests on
   repeaters at most 100 um apart, SLVT mux cells and a 65 ps hold contract
