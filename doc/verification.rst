@@ -28,8 +28,10 @@ groupmap         non-identity maps over the corner exchange paths, map
                  write errors, START and map write while busy
 claim            cases claim_a and claim_b, whose claims differ
 errors           every input error, each followed by a good run
-reset_core       ``rst_n`` alone in intake, in a round and with beats
-                 waiting, at the minimum length and longer
+reset_core       ``rst_n`` alone in intake, in a round, with beats waiting
+                 and while a faulty trace is dropped, at the minimum length
+                 and longer, each followed by a run with the next trace
+                 offered before its START
 reset_apb_race   the fall of ``rst_n`` in every ``clk`` cycle of a STATUS
                  read, a START and a GROUP_MAP write
 reset_run_race   the fall of ``rst_n`` in every ``clk`` cycle of a START, a
@@ -133,6 +135,11 @@ The trace port's flag that recorded an error already seen was removed from
 ``mcs_trace_dist`` when its inputs were registered. The run sequencer
 ignores every trace error after the run has ended, so the flag had no effect
 at any port, and a mutant that held it at 0 survived.
+
+A lost reset of the port's drop flag (``dropping`` in ``mcs_trace_dist``)
+is outside the sign-off draw. The reset in a drop of ``reset_core`` catches
+it: the flag then outlives ``rst_n``, and the port takes the next trace's
+first beat before its START.
 
 4. Coverage
 ===========

@@ -1233,6 +1233,42 @@ module mcs_tb;
     check_status(0, 1, 0, DONT_CARE, DONT_CARE, {what, ", next run"});
   endtask
 
+  // value fault on beat 10, rst_n after 20 beats of the drop
+  task automatic core_reset_in_drop(int base, int next_id);
+    logic [255:0] beat;
+    longint       dropped_before;
+    int           cycles = 0;
+
+    for (int i = 0; i < BEATS; i++) begin
+      beat = trace_vec[base][i];
+      if (i == 9)
+        beat[63:32] = P;
+      push_beat(beat, i == BEATS - 1, i == 9);
+    end
+    start_run(base);
+    while (run_live) begin
+      clk_tick();
+      cycles++;
+      if (cycles > 4 * BEATS)
+        fail("reset in a drop: faulty beat not taken");
+    end
+
+    trace_gap_pct  = 60;
+    dropped_before = dropped_beats;
+    cycles         = 0;
+    while (dropped_beats < dropped_before + 20) begin
+      if (!drop_open)
+        fail("reset in a drop: drop over after fewer than 20 beats");
+      clk_tick();
+      cycles++;
+      if (cycles > 4 * BEATS)
+        fail("reset in a drop: beats not dropped");
+    end
+    if (!drop_open)
+      fail("reset in a drop: drop over before rst_n");
+    core_reset_in_run(CORE_RESET_MIN, next_id, 0, 0);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] map = map_of(32'h0653_4217);
     expect_write(ADDR_MAP, map, 1'b0, "corner map");
@@ -1261,6 +1297,9 @@ module mcs_tb;
     core_reset_in_run(CORE_RESET_MIN, MIXED, 2, 0);
     after_core_reset(map, MIXED, "reset with beats waiting");
 
+    core_reset_in_drop(EDGES, CLAIM_A);
+    after_core_reset(map, CLAIM_A, "reset in a drop");
+
     queue_trace(WORKLOAD);
     chal_hold = 1;
     start_run(WORKLOAD);
@@ -1274,7 +1313,7 @@ module mcs_tb;
     poly_force = DONT_CARE;
     start_feeder(EDGES, FEED_NOW, 2, 0);
     wait_beats(5, "edges after reset");
-    expect_read(ADDR_MAP, map, 1'b0, "GROUP_MAP after four resets");
+    expect_read(ADDR_MAP, map, 1'b0, "GROUP_MAP after five resets");
   endtask
 
   // ----------------------------------------------------------------------
