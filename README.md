@@ -43,6 +43,15 @@ patch of the earlier layouts is left outside the build, since run 024
 rebuilt both levels from the changed RTL and the trim is a stage of the
 flow.
 
+After run 025 the testbench gained a core reset while a faulty trace is
+being dropped (run `reset_core`, commit f13fe2c). The RTL did not change,
+so the layouts were not built or signed off again. The sign-off command's
+function checks of the top (`lock`, `design`, `bench`, `coverage`,
+`mutants`) pass on the new testbench. They catch 26 of the 30 mutants
+drawn over all modules and 17 of the 20 in control logic (85%). Run 025's
+sign-off, on the testbench before that step, counted 90% in control logic
+with the same RTL and the same draw.
+
 Targets against measured results are given below. Every timing and power
 figure rests on the typical-only SRAM views and is an estimate.
 
@@ -74,8 +83,8 @@ figure rests on the typical-only SRAM views and is an estimate.
 | SLVT share | at most 32% | 5.6% bank, 6.1% top | run 025, `check_layout.tcl` |
 | Scan chains | at most 350 flops | 16 of 221 or 222 a bank, 12 of at most 290 in the top; shift simulation of all 140 chains passes on the routed netlists; no chain ends on a synchronizer's first stage | run 025, `scan_shift.py` and sign-off |
 | Reset | no control output unknown | 3 of 3 bank and 30 of 30 top outputs known, routed netlists | run 025, `reset_x.py` |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches (top) and 99.4% (bank) | run 025, sign-off |
-| Mutants | 85% and 70% | top's draw 86.7% and 90%, bank's 96.7% and 85% | run 025, sign-off |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches (top) and 99.4% (bank) | top: function checks at commit f13fe2c; bank: run 025, sign-off |
+| Mutants | 85% and 70% | top's draw 86.7% and 85%, bank's 96.7% and 85% | top: function checks at commit f13fe2c; bank: run 025, sign-off |
 
 Open items:
 
